@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, each working concrete cases through it. A second reading of the plan
+added cases 11 to 15. The table keeps each failing case, the fix taken into
+the specification and the test or run that covers it, with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - 1
+     - Triggers on consecutive words at R0 = 2: level 0 writes four words a
+       cycle, level 1 one, and levels 2 to 5 each flush a partial word at
+       every trigger, so nine words a cycle reach eight banks that retire
+       eight. Every queue depth overflows, and a dropped word froze its
+       level's pointer.
+     - high
+     - Minimum segment length (closer triggers are ignored and counted),
+       emissions staggered by level, a dropped word counted and retired as if
+       written. The model sets the minimum length at which depth 4 never
+       overflows.
+     - Model occupancy table. Bench: triggers at the minimum spacing at
+       R0 = 2, closer triggers. Router unit bench: forced overflow.
+   * - 2
+     - A restart cleared the Gray counts in one step while ``clk_rd`` ran
+       (level 1 at 683 words changes nine bits), so a read could see 703
+       words as valid.
+     - high
+     - Four-phase clear handshake: ``clk_rd`` holds its copies at zero before
+       the clear and releases them after it.
+     - Bench: counts read on every ``clk_rd`` cycle across a restart.
+   * - 3
+     - The 33rd trigger rewrote entry 0 while it could be read.
+     - high
+     - At most 32 segments an acquisition. Later triggers are counted and set
+       the table-full flag.
+     - Bench: 40 triggers with continuous table reads.
+   * - 4
+     - A 12-bit word count in the table wrapped every 54.6 us.
+     - medium
+     - Three words an entry with a 32-bit acquisition word count.
+     - Bench and model case: triggers more than 4,096 words apart.
+   * - 5
+     - Chained channels loaded a frame up to 150 ns apart and restarted on
+       different words.
+     - medium
+     - A new setting stops, clears and arms the path, and the acquisition
+       starts at the next trigger, which every channel sees in one word.
+     - Bench: a frame in mid-acquisition, then a trigger.
+   * - 6
+     - The offset was added two stages after the multiply, so one word could
+       take the old gain with the new offset.
+     - medium
+     - The trims travel with the word through the correction.
+     - Bench: trims changed in mid-traffic.
+   * - 7
+     - A ``clk_acq`` reset alone reloaded the last frame or not, depending on
+       the number of frames sent.
+     - high
+     - After ``rst_acq_n`` the configuration is the default. The acknowledge
+       side takes the synchronized request as seen without loading.
+     - Bench: ``rst_acq_n`` after one and after two frames.
+   * - 8
+     - A ``clk_ring`` reset in mid-frame loaded a torn configuration here and
+       in the next channel.
+     - high
+     - The strobe is ignored after reset until seen low, and a frame loads
+       only with full length and a matching CRC-8 check field. Otherwise the
+       error flag sets.
+     - Bench: reset in mid-frame, short frame, bad check field, four chained
+       channels.
+   * - 9
+     - ``clk_acq`` insertion delay reached 3.5 to 4.1 ns to sinks 3 mm east.
+     - high
+     - Output registers level with the last write port, about 2.3 mm east,
+       every sink in the band, a trunk on a wide rule, ungated output
+       registers, and a tree on the first floorplan.
+     - Insertion-delay script at every corner, and sign-off's output
+       budgets.
+   * - 10
+     - The 3% drop limit was taken whole while the top's drop adds to it, and
+       a feed over every met5 strap hid the drop.
+     - medium
+     - 3% is this partition's share. Supply pins at the met5 strap ends on
+       the west and east edges, and the drop analysed with that feed.
+     - Sign-off ``ir`` with edge supply pins.
+   * - 11
+     - One frame re-arms four channels up to 11 ``clk_acq`` cycles apart, and
+       a trigger in that window starts some channels and not others.
+     - medium
+     - Integration rule: the top withholds ``smp_trig`` from the re-arming
+       frame or ``rst_acq_n`` until all four channels read armed.
+     - Interface document and integration notes. Bench: the armed bit reads
+       low during a restart and high after it.
+   * - 12
+     - The last segment is never closed, so its coarse levels and a partial
+       level 0 group are never written or published.
+     - medium
+     - A stop bit in the frame closes every level and publishes every count,
+       with level 0 padded to its group of four.
+     - Model cases with a stop. Bench: a stop after a segmented acquisition.
+   * - 13
+     - A second acquisition with unchanged settings could not be started
+       without a reset or a deliberately wrong frame.
+     - medium
+     - An arm bit in the frame restarts the path with unchanged settings.
+     - Bench: a frame with the arm bit and the same settings.
+   * - 14
+     - After ``rst_acq_n`` alone, ``rst_ring_n`` alone cleared the request
+       synchronizer and its seen copy at different times in running
+       ``clk_acq``, and an edge between them loaded the held frame.
+     - high
+     - Foreign resets clear the receiving half synchronously, through a
+       synchronizer, and the request passes two further stages so that the
+       clear acts first.
+     - Bench: ``rst_acq_n`` and then ``rst_ring_n``, live configuration
+       checked to stay the default.
+   * - 15
+     - With counts as wide as the regions, a long acquisition read as an
+       empty one, or as a short one.
+     - medium
+     - Each level publishes a 32-bit word count whose low bits give the
+       region position, with a sticky wrap flag. The interface document
+       defines the valid words from it.
+     - Model case and bench: an acquisition that wraps levels 0 and 1.

@@ -1,0 +1,424 @@
+Haifal-PKD implementation plan
+==============================
+
+Haifal-PKD is the peak-detect and envelope decimator of one input channel of
+an oscilloscope acquisition ASIC. The ASIC has four of them. Each takes 16
+8-bit samples per ``clk_acq`` cycle (1.2 GS/s at 75 MHz), trims every lane,
+passes the corrected words east to the capture memory controller, and builds
+the min/max envelope pyramid that the display processor reads for zoom. The
+block is one flat level in sky130hd, named ``pkd`` with top module
+``pkd_top``, holding eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is
+delivered to chip integration as a routed block with its hand-off views.
+
+What is seen at the ports and in the registers is defined in the interface
+document (``interface.rst``). This plan gives the structure, the clocking, the
+floorplan and the budgets behind it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Enters
+     - Source
+   * - ``clk_acq``
+     - 13.333 ns
+     - 0.4 ns
+     - west edge, middle
+     - ADC clock divided by 16 outside the block
+   * - ``clk_rd``
+     - 20 ns
+     - 0.6 ns
+     - north edge
+     - display processor fabric
+   * - ``clk_ring``
+     - 50 ns
+     - 1.0 ns
+     - north edge
+     - configuration ring
+   * - ``scan_clk``
+     - 40 ns
+     - 0.4 ns
+     - north edge, west end
+     - tester
+
+The functional clocks are asynchronous to one another. Hold uncertainty is
+50 ps everywhere. Each functional tree has a ``pkd_clock_mux`` at its root,
+selected by ``scan_en``, so ``scan_clk`` drives all three trees in scan shift
+and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name in constraints and sign-off
+     - Case analysis
+     - Clocks
+   * - Functional, and scan capture
+     - ``func``
+     - ``scan_en`` = 0
+     - ``clk_acq``, ``clk_rd``, ``clk_ring``
+   * - Scan shift
+     - ``shift``
+     - ``scan_en`` = 1
+     - ``scan_clk`` into all three trees
+
+Setup is timed at ss (1.60 V, 100 C) with maximum RC and 5% OCV, hold at ss,
+tt and ff (1.95 V, -40 C) in both modes. The SRAM Liberty is typical only, so
+the macros take a 10% derate and every macro figure is an estimate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Module
+     - Clock
+     - Function
+   * - ``pkd_top``
+     - all
+     - Input registers, two-stage pass-through, east output registers, clock
+       muxes, reset synchronizers, scan ports
+   * - ``pkd_correct``
+     - acq
+     - 16 lanes of multiply, round, offset and saturate, three stages, trims
+       travel with the word
+   * - ``pkd_align``
+     - acq
+     - Funnel shifter of four 2:1 mux stages (1, 2, 4 and 8 lanes)
+   * - ``pkd_minmax_tree``
+     - acq
+     - Pipelined 16-to-1 min and max, all tree levels out together
+   * - ``pkd_pyramid``, ``pkd_level``
+     - acq
+     - Six levels, pair accumulation, packing, closing words, word counts
+   * - ``pkd_segment_table``
+     - acq
+     - Arming, trigger acceptance, the 32-entry table
+   * - ``pkd_bank_router``, ``pkd_bank_queue``
+     - acq
+     - Eight six-lane write queues, retire tracking, published counts
+   * - ``pkd_sram``
+     - acq, rd
+     - Macro wrapper, port 0 writes on ``clk_acq``, port 1 reads on ``clk_rd``
+   * - ``pkd_readout``
+     - rd
+     - Read port, bank capture, address map
+   * - ``pkd_ring``
+     - ring
+     - Shift register, check field, hold register, transfer request
+   * - ``pkd_config``
+     - acq
+     - Live configuration, restart and stop sequencing, clear handshake
+   * - ``pkd_clock_gate``, ``pkd_clock_mux``, ``pkd_sync``, ``pkd_reset_sync``
+     -
+     - Wrappers of kit cells and synchronizers
+
+Lane order, word packing and closing rules are those of the interface
+document. Flat timing across a hierarchy does not apply, because
+the block has one level.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Six published 32-bit word counts
+     - Gray code, two-stage synchronizer
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Segment count, ignored-trigger count, drop events
+     - Gray code, two-stage synchronizer
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Segment table words
+     - Held data, qualified by the segment count
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Status flags
+     - Two-stage synchronizer each
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Clear request, and its acknowledge back
+     - Four-phase handshake, two-stage synchronizers
+   * - ``clk_ring``
+     - ``clk_acq``
+     - Held frame, toggle request, and the acknowledge back
+     - Held data, toggle synchronizers
+   * - ``clk_ring``
+     - ``clk_rd``
+     - Ring error flag
+     - Two-stage synchronizer
+   * - each reset pin
+     - every other domain
+     - Clear of the receiving half of each crossing
+     - Two-stage synchronizer, applied synchronously
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Bank contents
+     - Inside the macros, ruled by the published counts
+
+Every crossing and asynchronous input is bounded by ``set_max_delay`` of one
+``clk_acq`` period (13.333 ns) with the hold check removed. The bound keeps at
+most one Gray step in flight, since a count steps at most once a ``clk_acq``
+cycle.
+
+A reset pin is asynchronous only in its own domain. In every other domain it
+goes through a synchronizer and clears the receiving half of each crossing on
+a clock edge, so a running domain never sees two of its registers cleared at
+different times. The ring request passes two further stages after its
+synchronizer, so that a clear from ``rst_ring_n`` always acts on the request
+chain and its seen copy before the dropped request could reach them.
+
+The published counts must never step by more than one Gray code. At
+``rst_acq_n`` the published registers first hold their value, and are cleared
+six ``clk_acq`` cycles (80 ns) after the reset was seen. The ``clk_rd`` side
+sees the raw reset through its synchronizer within two ``clk_rd`` cycles plus
+the 13.333 ns bound (53.3 ns), and holds its copies at zero before the
+published values change. A restart clears them through the four-phase
+handshake, in which ``clk_rd`` holds its copies at zero before ``clk_acq``
+clears and releases them two cycles after it sees the request drop.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - West input register
+     - 1
+   * - Correction
+     - 3
+   * - Transport register
+     - 1
+   * - East output register
+     - 1
+   * - Corrected word on ``cor_data`` after the sampling edge
+     - 5
+
+The pass-through is exactly two registers, the first at the west edge and the
+second level with the east output registers.
+
+Readout takes three ``clk_rd`` cycles from acceptance to the response. The
+request is registered at the accepting edge and drives the bank's port 1 in
+the next cycle. The macro registers the address on the following rising edge
+and gives its data half a cycle later, after the falling edge. The capture
+register takes it on the next rising edge, and the response register one
+cycle after. The half cycle is 10 ns at 50 MHz, less 0.6 ns of uncertainty.
+The typical Liberty gives 0.38 to 0.53 ns from the falling edge to ``dout1``,
+which leaves about 8 ns for the wire to the capture register at the north or
+south edge (an estimate, since the macro has no ss view).
+
+Queue sizing
+------------
+
+At R0 = 2 level 0 writes four words a cycle, to the four banks of one half of
+the bank set, and level 1 writes one word a cycle to the next bank in turn.
+The coarser levels write at most one word every four cycles in a steady
+stream, but a segment boundary makes every level write its partial word at
+once. Each level's words reach the queues one cycle after those of the level
+below, and a trigger closer than ``MIN_SEGMENT_WORDS`` words to the last one
+is ignored. The model replays every ratio and trigger spacing cycle by cycle
+and gives the worst occupancy of any queue.
+
+.. include:: generated/queue_occupancy.rst
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flip-flops (estimate)
+   * - Write queues at depth 8 (8 banks x 8 words x 44 bits)
+     - 2,800
+   * - Segment table (32 entries x 96 bits)
+     - 3,100
+   * - Ring, hold register and live configuration (3 x 280 bits)
+     - 850
+   * - Published counts and their synchronizers
+     - 600
+   * - Correction, aligner, trees, pyramid, input and output registers
+     - 1,500
+
+The planned total is about 36,000 cells. The queue's enqueue muxes make
+``QUEUE_DEPTH`` the main lever, at about 2,300 cells a bank at depth 8.
+``QUEUE_DEPTH`` is set between 4 and 16 after the first synthesis, to the
+value that comes nearest the plan. The sign-off ceiling is 72,000 cells.
+
+Floorplan
+---------
+
+Utilization is standard-cell and macro area over the core area. With about
+0.42 mm\ :sup:`2` of cells and 8 x 683.1 x 416.54 um = 2.276 mm\ :sup:`2` of
+macros, 46% gives a core of 5.86 mm\ :sup:`2`, which is 3,062 um by 1,914 um
+at 1.6:1. The outline is recomputed from the synthesized netlist and fixed at
+RTL freeze.
+
+The banks stand in two rows of four, flush with the west edge of the core.
+Four macros and three 60 um channels take 2,912 um of the width. The north
+row is unrotated (R0), so its read port (``dout1``, ``addr1``) faces the north
+edge and its write port faces south. The south row is mirrored about the x
+axis (MX), so its write port faces north. Both write ports face the central
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip, from north to south
+     - Height
+     - Contents
+   * - North strip
+     - about 80 um
+     - Readout control, north banks' read capture, ring, synchronizers
+   * - North bank row
+     - 416.5 um
+     - Four macros, 60 um channels, 15 um halos
+   * - Central band
+     - about 920 um
+     - Input registers, correction, aligner, trees, pyramid and segment
+       table in the west part, each bank's queue at its write port, output
+       registers at the east end
+   * - South bank row
+     - 416.5 um
+     - Four macros, mirrored
+   * - South strip
+     - about 80 um
+     - South banks' read capture
+
+Data flows west to east along the band. The corrected-sample and pass-through
+output registers stand level with the last write port, about 2.3 mm from the
+west edge, and drive the east pins through buffers. Soft placement
+blockages keep logic out of the channels between macros, so that the south
+capture's word and the macro pins have room to route. Signals route on met1 to
+met4. Pins are placed by script in bus order along their edges.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, so insertion
+delay does not eat them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside (period less budget and setup uncertainty)
+   * - Sample bus, west in
+     - 5.3 ns
+     - 7.63 ns to the west input registers
+   * - Pass-through, west in
+     - 6.7 ns
+     - 6.23 ns to stage 1
+   * - Corrected samples, east out
+     - 6.0 ns
+     - 6.93 ns from the output registers over about 0.8 mm
+   * - Pass-through, east out
+     - 6.7 ns
+     - 6.23 ns from stage 2
+   * - Readout, north
+     - 8 ns in and out
+     - 11.4 ns
+   * - Ring, north
+     - 17.5 ns in and out
+     - 31.5 ns
+   * - Scan, in shift
+     - 10 ns in and out
+     - 29.6 ns
+
+Hold at the port registers is met inside the block, because the minimum
+input and output delays are 0 ns. The 266 west inputs feed registers with
+almost no logic, so they take hold buffers at ff. The plan allows about 2.5%
+of the standard-cell area for them, within the 8% budget for hold repair.
+
+Clock trees
+-----------
+
+``clk_acq`` enters at the middle of the west edge and must reach its registers
+and the eight ``clk0`` pins within 3.5 ns at every corner, because the trigger
+block balances to it across the pass-through bus. Every ``clk_acq`` sink stays
+in the band or at a write port, no further east than the output registers.
+The tree is a buffered trunk along the band on a wide non-default rule, with
+the tree below it, and the output registers are ungated.
+
+.. list-table:: Insertion-delay budget at ss, to the farthest sink about 2.3 mm east
+   :header-rows: 1
+
+   * - Element
+     - Delay (ns)
+   * - Root clock mux
+     - 0.56
+   * - Trunk, 2.3 mm on the wide rule
+     - 0.95 to 1.30
+   * - Branch
+     - 0.52
+   * - Clock buffer
+     - 0.36
+   * - Clock gate
+     - 0.41
+   * - Leaf
+     - 0.39
+   * - Total
+     - 3.19 to 3.54
+
+The margin is thin, so a tree is built on the first floorplan and measured at
+every corner before the outline is frozen. ``clk_rd`` and ``clk_ring`` enter on
+the north edge and drive the north and south strips. Skew is held within
+0.6 ns in each domain. In scan shift one ``scan_clk`` pin reaches the three
+trees, whose insertion delays differ, so every chain that changes domain has
+a lockup latch (``dlxtn``).
+
+Scan
+----
+
+Full scan in eight chains whose lengths are within 5% of each other. The
+flops are swapped for scan flops after the floorplan and stitched by location
+after a first global placement, ordered by domain, and no chain ends on the
+first stage of a synchronizer. ``scan_en`` gets a buffer tree. The macros are
+not scanned. While ``scan_en`` is high every clock gate is open and every
+reset synchronizer passes its pin.
+
+Power
+-----
+
+The block's supply pins are the met5 strap ends on the west and east edges,
+because the chip's grid can join a sky130 block only at its boundary. The
+grid uses met4 stripes and met5 straps, with met5 straps over the macros down
+to their met4 ``vccd1`` and ``vssd1`` pins. Static drop is held within 3% on
+each rail, the share that the top level gives this partition, and it is
+analysed with the edge feed. Each macro counts 3 mW at 75 MHz.
+
+Verification
+------------
+
+The Python model in ``model/`` follows the interface document and writes the
+cases in ``tests/cases/``, with the expected bank image, table, counts and
+status of each. The self-checking testbench in ``tb/`` was written from the
+interface document by an author other than the RTL's. It runs in Verilator,
+which the sign-off command uses, and in the four-state simulator, and its
+sustained workload gives the throughput figures and the activity for power.
+A unit bench of the bank router forces an overflow, which no legal
+configuration reaches at the top.
+
+The project's own scripts cover what the sign-off command does not measure:
+scan shift through every chain, a four-state check that no control output is
+unknown after reset, skew and insertion delay per corner, the hold-buffer
+share of cell area per corner, utilization, and the floorplan and scan rules.
