@@ -200,6 +200,9 @@ Acquisition states
        armed. Open words are discarded. Corrected samples and the
        pass-through run on.
 
+Exactly one of the status bits armed, running and closed is set in each
+state but restarting, in which none is.
+
 The acquisition word count is a 32-bit count of valid words. It is zero for
 the trigger word that starts the acquisition and wraps at 2\ :sup:`32`.
 
@@ -311,9 +314,10 @@ handled as follows.
    * - Closed, restarting or in reset
      - No effect, not counted.
 
-``MIN_SEGMENT_WORDS`` is 2. It is the smallest spacing at which the model
-finds no queue of depth 4 overflowing, for every ratio and trigger pattern
-(see the plan's queue occupancy table).
+``MIN_SEGMENT_WORDS`` is 2. At that spacing and above the model finds at
+most six words in any queue, for every ratio and trigger pattern that it
+tried (see the plan's queue occupancy table). ``QUEUE_DEPTH`` is therefore 6
+or more, and no legal configuration then drops a word.
 
 Bank writes and queues
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -321,9 +325,10 @@ Bank writes and queues
 Each bank has a write queue of ``QUEUE_DEPTH`` words. In one cycle a bank can
 receive one word from each level, and the words enter in level order, level
 0 first. The queue writes one word a cycle into the bank. A word that finds
-the queue full is dropped. A dropped word counts in its level's dropped-word
-count, sets the sticky overflow flag, and is retired as if written, so its
-level's count moves on. Its bank word then keeps old data.
+the queue full is dropped. A dropped word sets the sticky overflow flag and
+is retired as if written, so its level's count moves on. Its bank word then
+keeps old data. Each level counts its drop events, the cycles in which at
+least one of its words was dropped.
 
 The level's published count steps only when every word below it has been
 written or dropped. It steps at most once per ``clk_acq`` cycle.
@@ -394,7 +399,7 @@ Read address map
    * - 0x1066
      - Status
    * - 0x1067
-     - Dropped-word counts
+     - Drop events
    * - others
      - Zero
 
@@ -426,14 +431,14 @@ Read address map
    * - 31:24
      - Ignored-trigger count, saturating at 255
 
-.. list-table:: Dropped-word counts (0x1067)
+.. list-table:: Drop events (0x1067)
    :header-rows: 1
    :widths: 15 85
 
    * - Bits
      - Field
    * - 4L+3:4L
-     - Level *L*'s dropped words, saturating at 15
+     - Level *L*'s drop events, saturating at 15
    * - 31:24
      - Zero
 
@@ -472,6 +477,10 @@ Order of events that can meet
        undefined. Entries below the count never change.
    * - Two levels on one bank in one cycle
      - Both are queued, lower level first.
+   * - Trigger on the last word of an acquisition that a stop then ends, with
+       *p* above 0
+     - The segment is recorded in the table with no aligned word, and every
+       level writes nothing for it.
    * - Triggers closer than ``MIN_SEGMENT_WORDS``
      - The later one is ignored and counted.
    * - Ring frame ending during a handshake

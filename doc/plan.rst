@@ -237,6 +237,17 @@ below, and a trigger closer than ``MIN_SEGMENT_WORDS`` words to the last one
 is ignored. The model replays every ratio and trigger spacing cycle by cycle
 and gives the worst occupancy of any queue.
 
+The plan expected a depth of 4 to hold at the minimum segment length. The
+model shows otherwise at R0 = 2. Level 0 keeps each half of the banks busy
+every other cycle, and in short segments the coarser levels' counts advance
+together, so their closing words reach one bank on consecutive cycles. No
+spacing up to 16 words, no longer level delay and no rotation of the bank
+by level brought the worst case below five words. The minimum segment
+length therefore stays at 2 words, and the smallest legal ``QUEUE_DEPTH`` is
+6, the worst occupancy found at that length and above. The occupancy is a
+result of search, not a proof, so the sticky overflow flag and the drop
+events stay in the status.
+
 .. include:: generated/queue_occupancy.rst
 
 Size
@@ -260,8 +271,9 @@ Size
 
 The planned total is about 36,000 cells. The queue's enqueue muxes make
 ``QUEUE_DEPTH`` the main lever, at about 2,300 cells a bank at depth 8.
-``QUEUE_DEPTH`` is set between 4 and 16 after the first synthesis, to the
-value that comes nearest the plan. The sign-off ceiling is 72,000 cells.
+``QUEUE_DEPTH`` is set between 6 and 16 after the first synthesis, to the
+value that comes nearest the plan (6 being the smallest legal depth, see
+`Queue sizing`_). The sign-off ceiling is 72,000 cells.
 
 Floorplan
 ---------

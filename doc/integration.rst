@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+Haifal-PKD is placed four times on the acquisition ASIC, once per input
+channel. Each copy is a routed hard block with its own GDS, LEF, Liberty by
+corner, netlist and parasitics. This page lists what the top level must do
+for the block to work as the interface document describes.
+
+Clocks
+------
+
+``clk_acq`` enters at the middle of the west edge. Its insertion delay to the
+block's registers is at most 3.5 ns at every corner, and the trigger block
+balances its own pass-through registers to it. The Liberty view gives the
+figure for each corner. ``clk_rd`` and ``clk_ring`` enter on the north edge.
+``scan_clk`` drives all three trees while ``scan_en`` is high, so the tester
+must shift only with ``scan_en`` held high for the whole shift.
+
+Resets
+------
+
+Each reset must stay low for at least 200 ns with all three functional clocks
+running. The resets may be applied alone or together, in any order.
+
+Triggers across the four channels
+---------------------------------
+
+A frame that restarts the envelope path (a new ratio, phase or segment mode,
+or the arm bit) reaches the four channels up to about 150 ns apart, because
+each ring stage is registered, and every channel then drains and clears on
+its own. A trigger in that window would start some channels and not others.
+The top level must therefore withhold ``smp_trig`` from every channel, from
+the frame that restarts them, or from an ``rst_acq_n`` pulse, until all four
+channels read the armed bit (status bit 7). All channels then start their
+acquisitions on the same word.
+
+An acquisition is ended with a frame whose stop bit is set, after the last
+sample word of interest. The stop closes every level and publishes its last
+words.
+
+Configuration ring
+------------------
+
+The four channels' rings are chained ``ring_data_out`` to ``ring_data_in``
+and ``ring_strobe_out`` to ``ring_strobe_in``. The controller holds the
+strobe for 4 x 280 = 1,120 ``clk_ring`` cycles and sends the last channel's
+part first. The strobe must stay low for at least 8 ``clk_ring`` cycles
+between frames.
+
+Power
+-----
+
+The supply pins are the met5 strap ends on the west and east edges, and the
+chip grid joins the block there. The block's static drop is held within 3%
+of the supply on each rail. That figure is this partition's share of the
+drop budget, and the top level's own drop adds to it.
+
+Timing views
+------------
+
+Port budgets count from the mean clock arrival at the block's registers. The
+minimum input and output delays are 0 ns, so hold at the port registers is
+met inside the block. Every input is expected to be driven by a
+``sky130_fd_sc_hd__buf_4`` or stronger, and every output is characterised
+with 20 fF of load. SRAM timing in every view rests on the macro's typical
+Liberty and is an estimate.
