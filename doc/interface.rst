@@ -536,9 +536,10 @@ first.
      - Zero, ignored
 
 The check field is the CRC-8 of ``F[279:8]`` in the order sent, with
-polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1, initial value zero, no
+polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1, initial value 0xFF, no
 reflection and no final inversion. Equivalently, the same CRC over all 280
-bits is zero.
+bits is zero. The initial value makes an all-zero frame fail the check, as a
+ring cleared by its reset would otherwise pass one to the next channel.
 
 While ``ring_strobe_in`` is high the ring shifts ``ring_data_in`` in on each
 ``clk_ring`` edge. ``ring_strobe_out`` is ``ring_strobe_in`` delayed by one

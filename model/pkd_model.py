@@ -7,6 +7,7 @@ LANES = 16
 LEVELS = 6
 FRAME_BITS = 280
 CRC_POLY = 0x07
+CRC_INIT = 0xFF
 
 MIN_SEGMENT_WORDS = 2
 TABLE_ENTRIES = 32
@@ -32,8 +33,8 @@ REGISTER_WORDS = 0x68
 CLOSE_DELAY = 64
 
 
-def crc8(bits):
-    crc = 0
+def crc8(bits, initial=CRC_INIT):
+    crc = initial
     for bit in bits:
         feedback = ((crc >> 7) & 1) ^ (bit & 1)
         crc = (crc << 1) & 0xFF

@@ -22,21 +22,26 @@ def flat(low, high, low_lane=3, high_lane=9):
 class Crc(unittest.TestCase):
     def test_single_bits(self):
         # x^8 mod P = x^2 + x + 1 and x^15 mod P = x^7 + x^3 + 1, worked by hand
-        self.assertEqual(model.crc8(model.frame_bits(1 << 8, 279, 8)), 0x07)
-        self.assertEqual(model.crc8(model.frame_bits(0x80 << 8, 279, 8)), 0x89)
+        self.assertEqual(model.crc8(model.frame_bits(1 << 8, 279, 8), 0), 0x07)
+        self.assertEqual(model.crc8(model.frame_bits(0x80 << 8, 279, 8), 0), 0x89)
+
+    def test_initial_value(self):
+        # an all-zero window, as a reset ring holds, must fail the check
+        self.assertNotEqual(model.crc8([0] * model.FRAME_BITS), 0)
 
     def test_frame_field(self):
         config = model.Config(ratio_code=0, gains=[0] * model.LANES,
                               offsets=[-128] + [0] * (model.LANES - 1))
         frame = config.frame()
-        self.assertEqual(frame, (0x80 << 8) | 0x89)
+        preset = model.crc8([0] * (model.FRAME_BITS - 8))
+        self.assertEqual(frame, (0x80 << 8) | (0x89 ^ preset))
         self.assertEqual(model.crc8(model.frame_bits(frame, 279, 0)), 0)
 
     def test_check_string(self):
         bits = []
         for byte in b"123456789":
             bits += [(byte >> position) & 1 for position in range(7, -1, -1)]
-        self.assertEqual(model.crc8(bits), 0xF4)
+        self.assertEqual(model.crc8(bits, 0), 0xF4)
 
 
 class FrameAction(unittest.TestCase):
