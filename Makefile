@@ -1,0 +1,107 @@
+include tools/tools.mk
+include model/model.mk
+
+DESIGN_TOP := pkd_top
+BUILD_DIR := build/pkd
+REPORT_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF := $(BUILD_DIR)/views/$(SRAM).lef
+SRAM_LIB := $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+
+SDC_FUNC := constraints/pkd_func.sdc
+SDC_SHIFT := constraints/pkd_shift.sdc
+NETLIST := $(BUILD_DIR)/synth.v
+
+export DESIGN_TOP BUILD_DIR REPORT_DIR RTL_FILES THREADS
+export LIB_SLOW LIB_TYPICAL LIB_FAST TECH_LEF CELL_LEF SRAM_LEF SRAM_LIB
+export SDC_FUNC SDC_SHIFT NETLIST
+
+# layout stages in order; each loads the database of the one before
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_place_global 8_scan_stitch 9_place_detail
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: synth floorplan place cts-trial ci-flow check-floorplan check-floorplan-bad-case clean
+
+# Content stamps: a stamp file is rewritten only when the sha256 of its inputs changes, so a
+# stage is redone when what it reads changes, not when a file is touched. Each stage is made by
+# its own make call, so its stamp sees the database that the stage before has just written.
+stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
+	sum=$$( (echo '$(2)'; cat $(1) 2>/dev/null) | sha256sum | cut -d' ' -f1); \
+	file=$(BUILD_DIR)/stamps/$(notdir $@).sha256; \
+	[ "$$(cat $$file 2>/dev/null)" = "$$sum" ] || echo $$sum > $$file; echo $$file)
+
+stage_inputs = flow/load.tcl flow/$(1).tcl $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF)
+
+run_stages = for target in $(1); do $(MAKE) --no-print-directory $(BUILD_DIR)/$$target.odb || exit 1; done
+
+synth: $(SRAM_LEF) $(SRAM_LIB)
+	@$(MAKE) --no-print-directory $(NETLIST)
+
+floorplan: synth
+	@$(call run_stages,1_floorplan 2_macros 3_pins 4_taps 5_pdn)
+
+place: synth
+	@$(call run_stages,$(STAGES))
+
+ci-flow: synth
+	@$(call run_stages,1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_place_global 8_scan_stitch)
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOG_DIR)/*.log
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(BUILD_DIR)/8_scan_stitch.def
+
+cts-trial: place
+	@$(MAKE) --no-print-directory $(BUILD_DIR)/10_cts_trial.odb
+
+# run-time SRAM views
+$(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.py
+	python3 flow/sram_views.py $(BUILD_DIR)/views
+
+$(NETLIST): $$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF),$(SYNTH_VERSION) $(RTL_FILES))
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
+	$(SYNTH) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|area|registers) ' $(LOG_DIR)/synth.log
+
+$(BUILD_DIR)/1_floorplan.odb: $$(call stamp,$(NETLIST) $$(call stage_inputs,floorplan),$(PNR_VERSION))
+	$(PNR) flow/floorplan.tcl > $(LOG_DIR)/1_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/1_floorplan.log; exit 1; }
+
+$(BUILD_DIR)/10_cts_trial.odb: $$(call stamp,$(BUILD_DIR)/9_place_detail.odb $$(call stage_inputs,cts_trial) $(LIB_TYPICAL) $(LIB_FAST),$(PNR_VERSION))
+	$(PNR) flow/cts_trial.tcl > $(LOG_DIR)/10_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts_trial.log; exit 1; }
+
+# the other stages follow one pattern: previous database, stage, script
+define layout_stage
+$(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $$$$(call stage_inputs,$(3)),$(PNR_VERSION))
+	$$(PNR) flow/$(3).tcl > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
+endef
+$(eval $(call layout_stage,1_floorplan,2_macros,macros))
+$(eval $(call layout_stage,2_macros,3_pins,pins))
+$(eval $(call layout_stage,3_pins,4_taps,taps))
+$(eval $(call layout_stage,4_taps,5_pdn,pdn))
+$(eval $(call layout_stage,5_pdn,6_scan_swap,scan_swap))
+$(eval $(call layout_stage,6_scan_swap,7_place_global,place_global))
+$(eval $(call layout_stage,7_place_global,8_scan_stitch,scan_stitch))
+$(eval $(call layout_stage,8_scan_stitch,9_place_detail,place_detail))
+
+# rows are checked against the keep-outs at any stage, and the cells too once they are legal
+PLACED_DEF ?= $(BUILD_DIR)/9_place_detail.def
+check-floorplan:
+	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow $(if $(findstring 9_place_detail,$(PLACED_DEF)),--legal)
+
+# the floorplan check must reject a hand-written layout that breaks its rules
+check-floorplan-bad-case: $(SRAM_LEF)
+	! python3 flow/check_floorplan.py --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow --legal
+
+clean:
+	rm -rf $(BUILD_DIR)

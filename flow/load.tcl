@@ -1,0 +1,92 @@
+# views, database and constraints of a stage
+proc load_stage {previous} {
+    read_liberty $::env(LIB_SLOW)
+    read_liberty $::env(SRAM_LIB)
+    read_db $::env(BUILD_DIR)/$previous.odb
+    read_sdc $::env(SDC_FUNC)
+    # layer and via resistance and capacitance as the sky130hd platform of the installed flow scripts gives them
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+}
+
+proc save_stage {name} {
+    write_db $::env(BUILD_DIR)/$name.odb
+    write_def $::env(BUILD_DIR)/$name.def
+}
+
+# The stage fails on an endpoint that no constraint times. The timer's list also holds data pins
+# that only a set_max_delay from an asynchronous input times; those have a slack and pass.
+proc check_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set untimed {}
+    foreach line $lines {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+        if {[get_property $object slack_max] eq "INF"} {
+            lappend untimed $name
+        }
+    }
+    if {[llength $untimed]} {
+        error "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]; see $report"
+    }
+}
+
+# worst setup paths of every clock, at the slow corner
+proc report_clocks {name} {
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        report_checks -path_delay max -group_path_count 5 -path_group $clock_name -format full -fields {slew capacitance fanout} \
+            > $::env(REPORT_DIR)/${name}_$clock_name.txt
+    }
+    report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORT_DIR)/${name}_ends.txt
+    report_tns > $::env(REPORT_DIR)/${name}_tns.txt
+    report_worst_slack -max > $::env(REPORT_DIR)/${name}_wns.txt
+}
+
+# the port that clocks a register in functional mode, found back through gates, buffers and
+# the tree root mux (whose other input is scan_clk)
+proc clock_domain {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match *__mux2* $master]} {
+            set net [[$driver findITerm A0] getNet]
+            if {$net eq [[[ord::get_db_block] findBTerm scan_clk] getNet]} { set net [[$driver findITerm A1] getNet] }
+        } elseif {[string match *clkp_* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+# the band between the two bank rows, in database units: {low high}
+proc bank_band {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set low [$die yMin]
+    set high [$die yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+            set high [expr {min($high, [$box yMin])}]
+        } else {
+            set low [expr {max($low, [$box yMax])}]
+        }
+    }
+    return [list $low $high]
+}

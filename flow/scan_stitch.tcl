@@ -1,0 +1,155 @@
+source flow/load.tcl
+load_stage 7_place_global
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+
+# a flop whose output goes only to the data pin of another flop, as the first stage of a
+# synchronizer does; no chain may end on one, or its output would reach a port
+proc feeds_one_flop {flop} {
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    return [expr {[llength $loads] == 1 && [[lindex $loads 0] getMTerm] eq [[[[lindex $loads 0] getInst] getMaster] findMTerm D]}]
+}
+
+proc output_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        [$inst findITerm $pin] connect $net
+    }
+    return $net
+}
+
+# Scan flops by domain, each domain in columns 40 um wide, up one column and down the next. The
+# domains are taken as clk_rd, clk_acq, clk_ring, so that a chain changes domain only where the
+# functional constraints already bound the crossing; clk_rd and clk_ring never meet.
+set domain_order {clk_rd clk_acq clk_ring}
+set column_width [expr {40 * [$block getDbUnitsPerMicron]}]
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    set domain [clock_domain [$inst findITerm CLK]]
+    set rank [lsearch $domain_order $domain]
+    if {$rank < 0} {
+        error "[$inst getName] has no functional clock domain (found '$domain')"
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $column_width}]
+    lappend flops [list $rank $column [expr {$column % 2 ? -$y : $y}] $inst]
+}
+set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]] { lindex $entry 3 }]
+
+# eight chains of equal length, cut from that order
+set chains {}
+set total [llength $order]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [lrange $order $first $last]
+    set end [expr {[llength $members] - 1}]
+    while {$end > 0 && [feeds_one_flop [lindex $members $end]]} {
+        incr end -1
+    }
+    lappend chains [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+}
+
+# stitch: scan_in, flop to flop by location, a dlxtn lockup latch where the domain changes, scan_out
+set lockup [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set report [open $::env(REPORT_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    set latches 0
+    set previous ""
+    foreach flop $members {
+        if {$previous ne ""} {
+            set net [output_net $previous Q]
+            if {[clock_domain [$previous findITerm CLK]] ne [clock_domain [$flop findITerm CLK]]} {
+                set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$latches"]
+                $latch setLocation {*}[$previous getLocation]
+                $latch setPlacementStatus PLACED
+                [$latch findITerm D] connect $net
+                [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+                set net [output_net $latch Q]
+                incr latches
+            }
+        }
+        [$flop findITerm SCD] connect $net
+        set previous $flop
+    }
+
+    # scan_out is tied low until now; its tie cell goes
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect [output_net $previous Q]
+    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+        foreach term [$tied getITerms] {
+            set inst [$term getInst]
+            if {[string match *__conb_1 [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+        }
+        if {![llength [$tied getITerms]]} { odb::dbNet_destroy $tied }
+    }
+    puts $report [format "chain %d length %d lockups %d first %s last %s" $chain [llength $members] $latches \
+        [[lindex $members 0] getName] [$previous getName]]
+}
+close $report
+
+# scan_en tree: loads grouped by location, 24 to a buffer, level by level up to the port
+set fanout 24
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set scan_enable [[$block findBTerm scan_en] getNet]
+proc split_loads {loads} {
+    if {[llength $loads] <= $::fanout} { return [list $loads] }
+    set xs [lmap entry $loads { lindex $entry 0 }]
+    set ys [lmap entry $loads { lindex $entry 1 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
+}
+set loads {}
+foreach term [$scan_enable getITerms] {
+    if {[$term isInputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list $x $y $term]
+    }
+}
+set level 0
+while {[llength $loads] > $fanout} {
+    set inputs {}
+    set index 0
+    foreach group [split_loads $loads] {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+        [$buffer findITerm X] connect $net
+        foreach entry $group {
+            set term [lindex $entry 2]
+            $term disconnect
+            $term connect $net
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $scan_enable
+        lappend inputs [list $x $y [$buffer findITerm A]]
+        incr index
+    }
+    set loads $inputs
+    incr level
+}
+global_connect
+
+estimate_parasitics -placement
+check_constrained $::env(REPORT_DIR)/8_scan_stitch_unconstrained.txt
+
+save_stage 8_scan_stitch
