@@ -1,5 +1,5 @@
 module pkd_top #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         clk_acq,
   input  logic         clk_rd,
