@@ -105,3 +105,8 @@ check-floorplan-bad-case: $(SRAM_LEF)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# layout picture, committed as doc/images/placed.png
+PICTURE_DEF ?= $(BUILD_DIR)/9_place_detail.def
+picture: place
+	python3 flow/picture.py --def $(PICTURE_DEF) --lef $(CELL_LEF) $(SRAM_LEF) --output $(BUILD_DIR)/placed.png --width 640
