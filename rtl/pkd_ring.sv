@@ -23,9 +23,9 @@ module pkd_ring (
   // x^280 mod (x^8 + x^2 + x + 1), the weight of the bit that leaves the window
   localparam logic [7:0] LEAVING_REMAINDER = 8'hab;
 
-  // the check starts at 0xff, which adds 0xff * x^280 mod the polynomial to a
-  // window kept from zero, so a good frame leaves this instead of zero
-  localparam logic [7:0] GOOD_REMAINDER = 8'hac;
+  // the check starts at 0xff, so a good frame's window, kept as the frame mod the
+  // polynomial, leaves 0xff * x^272 mod the polynomial instead of zero
+  localparam logic [7:0] GOOD_REMAINDER = 8'h55;
 
   logic [FRAME_BITS-1:0] shift;
   logic [7:0]            remainder;
