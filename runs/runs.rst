@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack
+at ss with 5% OCV and each clock's uncertainty, per clock where it matters.
+Hold, overflow and DRC are given once the run reaches the stage that
+measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 14 24 7 8 10 6 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `1 <001-first-synthesis.rst>`_
+     - 69b1bba
+     - clock tree trial
+     - acq +2.79, rd +4.40, ring +28.82 (placed)
+     - 0
+     - not run
+     - 3 tracks
+     - not run
+     - 38,118 cells, 426,673 um\ :sup:`2`
+   * - `2 <002-queue-depth.rst>`_
+     - f847b57
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 35,059 cells at depth 6
+   * - `3 <003-placement-depth-6.rst>`_
+     - 010b93f
+     - clock tree trial
+     - acq +3.25, rd +4.10, ring +28.90 (placed)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 392,129 um\ :sup:`2` cells, 46.0%
