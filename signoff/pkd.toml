@@ -1,0 +1,87 @@
+include = "signoff/pkd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pkd/synth.v"
+def = "build/pkd/9_place_detail.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pkd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pkd_shift.sdc"]
+
+# run-time copies from flow/sram_views.py: antenna gate area on the inputs, and
+# the Liberty without the 0.04 ns pin transition limit
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/sram_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by the layout flow; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "dlxtn lockup latches where a scan chain passes from one clock tree to another; they are open only in shift"
+
+# resets: each pin is asynchronous in its own domain and reaches every other
+# domain only through a synchronizer there
+[[crossing]]
+scheme = "reset"
+from = ["rst_acq_n"]
+to = ["u_acq_reset_sync.first_stage", "u_acq_reset_sync.second_stage", "u_receive.u_acq_reset_sync.first_stage"]
+reason = "clk_acq reset pin: its own reset synchronizer, and the clk_rd synchronizer that holds the count copies at zero"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rd_n"]
+to = ["u_rd_reset_sync.first_stage", "u_rd_reset_sync.second_stage"]
+reason = "clk_rd reset pin: its own reset synchronizer"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage", "u_config.u_ring_reset_sync.first_stage"]
+reason = "clk_ring reset pin: its own reset synchronizer, and the clk_acq synchronizer that clears the receiving half of the frame transfer"
+modes = ["func"]
+
+# counts, flags and handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_publish.level0_gray", "u_publish.level_gray", "u_publish.segment_gray", "u_publish.ignored_gray", "u_publish.drop_gray"]
+reason = "Gray-coded counts that step at most once a clk_acq cycle, into two-stage synchronizers in clk_rd"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_publish.status_flags", "u_ring.ring_error"]
+reason = "single-bit status flags into two-stage synchronizers in clk_rd"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.clear_request", "u_receive.clear_acknowledge"]
+reason = "four-phase clear handshake between clk_acq and clk_rd, a level each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.frame_request", "u_config.frame_acknowledge", "u_config.settle[4]"]
+reason = "frame transfer: toggle request into clk_acq, the seen copy back as acknowledge, and the clk_acq ready level that keeps the ring busy through a clk_acq reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame_gain", "u_ring.frame_offset", "u_ring.frame_control"]
+reason = "held frame, loaded into the live configuration only by the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table.g_entry[*].word0", "u_table.g_entry[*].word1", "u_table.g_entry[*].word2"]
+reason = "table entries are written once per acquisition and read only below the synchronized segment count"
