@@ -20,7 +20,8 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $::env(BUILD_DIR)/synth_stages
 
 report_results
 report_results > $::env(REPORT_DIR)/synth_results.txt
