@@ -110,3 +110,4 @@ clean:
 PICTURE_DEF ?= $(BUILD_DIR)/9_place_detail.def
 picture: place
 	python3 flow/picture.py --def $(PICTURE_DEF) --lef $(CELL_LEF) $(SRAM_LEF) --output $(BUILD_DIR)/placed.png --width 640
+include tools/eqcheck.mk
