@@ -27,8 +27,7 @@ module pkd_align (
 
   assign take = in_valid && in_env;
 
-  // a close on a word that is itself taken is served one cycle later, once that word
-  // is held, so that with phase 0 it still leaves as the last aligned word
+  // a close on a word that is itself taken is served one cycle later, after that word
   assign closing = close_pending || (in_close && !take);
 
   // funnel shifter, held word in lanes 0 to 15
@@ -69,9 +68,13 @@ module pkd_align (
       out_start <= 1'b0;
       out_close <= 1'b0;
     end else if (closing) begin
-      out_valid <= held && (phase == 4'd0);
-      out_start <= held && held_start;
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
       out_close <= 1'b1;
+    end else if (phase == 4'd0) begin
+      out_valid <= take;
+      out_start <= take && in_start;
+      out_close <= 1'b0;
     end else begin
       out_valid <= take && held;
       out_start <= take && held && held_start;
@@ -79,8 +82,9 @@ module pkd_align (
     end
   end
 
+  // with phase 0 an aligned word is the raw word itself, so it leaves when it is taken
   always_ff @(posedge clk) begin
-    out_data <= shift_eight;
+    out_data <= (phase == 4'd0) ? in_data : shift_eight;
   end
 
   // a stop is never followed at once by another envelope word
