@@ -1,0 +1,52 @@
+VERILATOR ?= verilator
+BENCH_BUILD ?= build/tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 13.333
+
+# design files in the order that design.json gives, else every RTL file
+BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(BENCH_RTL)),)
+BENCH_RTL := $(wildcard rtl/*.sv)
+endif
+
+# kit cells behind the clock gate and clock mux wrappers
+BENCH_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_CELLS := $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v
+
+BENCH_FILES := tb/pkd_tb_pkg.sv tb/sram_model.sv tb/pkd_tb_ring_channel.sv tb/pkd_tb_read_port.sv tb/pkd_tb.sv
+BENCH_PROGRAM = $(BENCH_BUILD)/obj/Vpkd_tb
+
+.PHONY: bench-verilator bench-build
+
+bench-build: $(BENCH_PROGRAM)
+
+$(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --top-module pkd_tb \
+	  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/obj -o Vpkd_tb \
+	  $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELLS) > $(BENCH_BUILD)/build.log 2>&1 || (tail -n 20 $(BENCH_BUILD)/build.log; exit 1)
+
+# every run of tb/runs.txt from a random start; a run passes when the last
+# line it prints before the simulator's own report is BENCH PASS
+bench-verilator: $(BENCH_PROGRAM)
+	@status=0; number=0; \
+	while read -r arguments; do \
+	  [ -z "$$arguments" ] && continue; \
+	  number=$$((number + 1)); \
+	  log=$(BENCH_BUILD)/run$$number.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_PROGRAM) +verilator+seed+$$number +verilator+rand+reset+2 $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf 'pass  %6.2f s  %s\n' $$seconds "$$arguments"; \
+	  else \
+	    printf 'FAIL  %6.2f s  %s  (%s)\n' $$seconds "$$arguments" "$$log"; \
+	    grep -m 3 "BENCH FAIL" $$log; \
+	    status=1; \
+	  fi; \
+	done < tb/runs.txt; \
+	exit $$status
