@@ -1,0 +1,67 @@
+# BENCH_RTL and BENCH_FILES come from tb/bench.mk
+
+POPPY ?= poppy
+SIM_BUILD ?= build/tb/sim
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 13.333
+SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps
+SIM_CELLS := $(SIM_KIT)/primitives.v $(SIM_KIT)/sky130_fd_sc_hd.v
+
+# the simulator wants real paths, and build/ is a link
+SIM_DIR := $(realpath .)/$(SIM_BUILD)
+SIM_CACHE := $(SIM_DIR)/cache
+
+UNIT_FILES := rtl/pkd_clock_gate.sv rtl/pkd_bank_queue.sv rtl/pkd_bank_router.sv tb/unit/pkd_bank_router_tb.sv
+
+.PHONY: bench-sim unit-sim xcheck-sim
+
+$(SIM_BUILD)/bench.f: $(BENCH_RTL) $(BENCH_FILES) tools/sim.mk
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_OPTIONS) $(abspath $(BENCH_RTL) $(BENCH_FILES)) $(SIM_CELLS) > $@
+
+$(SIM_BUILD)/unit.f: $(UNIT_FILES) tools/sim.mk
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_OPTIONS) $(abspath $(UNIT_FILES)) $(SIM_CELLS) > $@
+
+# every run of tb/runs.txt in four states, judged as the Verilator runs are
+bench-sim: $(SIM_BUILD)/bench.f
+	@status=0; number=0; \
+	while read -r arguments; do \
+	  [ -z "$$arguments" ] && continue; \
+	  number=$$((number + 1)); \
+	  log=$(SIM_BUILD)/run$$number.log; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim -f $(SIM_DIR)/bench.f --top pkd_tb --seed $(SIM_SEED) --cache $(SIM_CACHE) \
+	    $$arguments +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v -E '^- |^FIGURE |^poppy: |: warning: |^$$' $$log | tail -n 1); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf 'pass  %7.2f s  %s\n' $$seconds "$$arguments"; \
+	  else \
+	    printf 'FAIL  %7.2f s  %s  (%s)\n' $$seconds "$$arguments" "$$log"; \
+	    grep -m 3 "BENCH FAIL" $$log; \
+	    status=1; \
+	  fi; \
+	done < tb/runs.txt; \
+	exit $$status
+
+# the router bench with one bank flooded until its queue overflows
+unit-sim: $(SIM_BUILD)/unit.f
+	$(POPPY) sim -f $(SIM_DIR)/unit.f --top pkd_bank_router_tb --seed $(SIM_SEED) --cache $(SIM_CACHE) > $(SIM_BUILD)/unit.log 2>&1
+	@grep -v -E ': warning: |^poppy: ' $(SIM_BUILD)/unit.log | tail -n 2
+	@tail -n 20 $(SIM_BUILD)/unit.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/unit.log
+
+# no control output is unknown once reset has acted; the same check made
+# before reset must fail, or it could not see an unknown at all
+xcheck-sim: $(SIM_BUILD)/bench.f
+	$(POPPY) sim -f $(SIM_DIR)/bench.f --top pkd_tb --seed $(SIM_SEED) --cache $(SIM_CACHE) \
+	  +test=xcheck +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/xcheck.log 2>&1
+	@grep -q '^BENCH PASS' $(SIM_BUILD)/xcheck.log && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/xcheck.log
+	@echo "after reset: no control output unknown"
+	-$(POPPY) sim -f $(SIM_DIR)/bench.f --top pkd_tb --seed $(SIM_SEED) --cache $(SIM_CACHE) \
+	  +test=xcheck +early +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/xcheck_early.log 2>&1
+	@grep -q 'BENCH FAIL.*control output unknown before reset' $(SIM_BUILD)/xcheck_early.log
+	@echo "before reset: unknown control outputs seen, as they must be"
