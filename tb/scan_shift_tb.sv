@@ -40,6 +40,31 @@ module scan_shift_tb;
     .ring_strobe_out()
   );
 
+  // The cell models have no wire or tree delay, so every domain would see scan_clk at the same
+  // instant, and a missing lockup latch or one opened by the wrong tree would go unseen. Each
+  // root mux output is therefore driven late by its domain's own amount, as trees of different
+  // insertion delay do. The delayed copy is taken from the mux function inside the kit's model
+  // (mux_2to10_out_X), so the root still has to select scan_clk.
+  realtime rd_skew = 0.0;
+  realtime acq_skew = 0.0;
+  realtime ring_skew = 0.0;
+  logic rd_root = 1'b0;
+  logic acq_root = 1'b0;
+  logic ring_root = 1'b0;
+
+  always @(dut.\u_rd_clock_mux.u_mux .mux_2to10_out_X)
+    rd_root <= #(rd_skew) dut.\u_rd_clock_mux.u_mux .mux_2to10_out_X;
+  always @(dut.\u_acq_clock_mux.u_mux .mux_2to10_out_X)
+    acq_root <= #(acq_skew) dut.\u_acq_clock_mux.u_mux .mux_2to10_out_X;
+  always @(dut.\u_ring_clock_mux.u_mux .mux_2to10_out_X)
+    ring_root <= #(ring_skew) dut.\u_ring_clock_mux.u_mux .mux_2to10_out_X;
+
+  initial begin
+    force dut.\u_rd_clock_mux.u_mux .X = rd_root;
+    force dut.\u_acq_clock_mux.u_mux .X = acq_root;
+    force dut.\u_ring_clock_mux.u_mux .X = ring_root;
+  end
+
   int length [CHAINS];
   int longest;
   int flush_bits;
@@ -83,13 +108,16 @@ module scan_shift_tb;
       if (seen !== logic'(sequence_bits[chain][index])) begin
         misses[chain]++;
         if (misses[chain] <= 3)
-          $error("chain %0d: after %0d edges scan_out is %b, expected %b (%s bit %0d)",
-                 chain, edge_count, seen, sequence_bits[chain][index], region(index), index);
+          $error("scan_out[%0d] is %b after %0d edges, expected %b (%s bit %0d)",
+                 chain, seen, edge_count, sequence_bits[chain][index], region(index), index);
       end
     end
   endtask
 
   initial begin
+    if (!$value$plusargs("rd_skew_ns=%f", rd_skew) || !$value$plusargs("acq_skew_ns=%f", acq_skew) ||
+        !$value$plusargs("ring_skew_ns=%f", ring_skew))
+      $fatal(1, "no tree skews (+rd_skew_ns=T +acq_skew_ns=T +ring_skew_ns=T)");
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain%0d_length=%%d", chain), length[chain]) || length[chain] < 1)
@@ -101,6 +129,7 @@ module scan_shift_tb;
     flush_bits = longest + 8;
     make_sequences();
     total = longest + PATTERN_BITS + 2 * flush_bits;
+    $display("SCAN skews rd %0.1f acq %0.1f ring %0.1f ns, period %0.1f ns", rd_skew, acq_skew, ring_skew, PERIOD);
 
     // data changes on the falling edge, half a period before the capturing rising edge
     for (int edge_count = 1; edge_count <= total; edge_count++) begin
@@ -114,15 +143,19 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (first_known[chain] >= 0) begin
-        $error("chain %0d: scan_out is known after %0d edges, before its length of %0d", chain, first_known[chain],
+        $error("scan_out[%0d] is known after %0d edges, before the chain length of %0d", chain, first_known[chain],
                length[chain]);
         misses[chain]++;
       end
-      $display("chain %0d length %0d pattern %0d bits, flush %0d 0s and %0d 1s: %0d misses", chain, length[chain],
-               PATTERN_BITS, flush_bits, flush_bits, misses[chain]);
+      $display("SCAN chain %0d length %0d pattern %0d flush %0d misses %0d", chain, length[chain], PATTERN_BITS,
+               flush_bits, misses[chain]);
     end
-    if (misses.sum() == 0) $display("SCAN PASS %0d chains, %0d edges", CHAINS, total);
-    else $error("SCAN FAIL %0d misses", misses.sum());
+    if (misses.sum() == 0) begin
+      $display("SCAN PASS %0d chains %0d edges", CHAINS, total);
+    end else begin
+      $display("SCAN FAIL %0d misses", misses.sum());
+      $error("scan shift failed");
+    end
     $finish;
   end
 

@@ -1,0 +1,83 @@
+source flow/check_corner.tcl
+set parasitics [load_check_corner $::env(SDC_FUNC)]
+set_propagated_clock [all_clocks]
+
+# tree sinks: register, latch and macro clock pins, but not the clock gates inside the trees
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+    lappend sinks $pin
+}
+
+# {clock {early late}} of the source's rising edge at a pin, in ns
+proc rising_arrivals {pin} {
+    with_output_to_variable report [list report_arrival -digits 4 $pin]
+    set found {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_early rise_late fall_early fall_late]} continue
+        set times [lsearch -all -inline -regexp [list $rise_early $rise_late $fall_early $fall_late] {^-?[0-9.]+$}]
+        if {[llength $times]} {
+            dict set found $clock [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    return $found
+}
+
+# Insertion is the late arrival under the constraints' derates. Skew is taken with the derates
+# removed, because an equal derate on every branch would otherwise count as skew.
+set late {}
+foreach pin $sinks {
+    dict for {clock times} [rising_arrivals $pin] {
+        dict set late $clock $pin [lindex $times 1]
+    }
+}
+unset_timing_derate
+set nominal {}
+set unclocked {}
+foreach pin $sinks {
+    set arrivals [rising_arrivals $pin]
+    if {![dict size $arrivals]} { lappend unclocked [get_full_name $pin] }
+    dict for {clock times} $arrivals {
+        dict set nominal $clock $pin $times
+    }
+}
+
+set macros 0
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macros
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+
+set report [open $::env(CHECK_REPORT) w]
+puts $report "corner $::env(CORNER)"
+puts $report "database $::env(CHECK_DB)"
+puts $report "parasitics $parasitics"
+puts $report "macros $macros"
+puts $report "unclocked [llength $unclocked] [lrange $unclocked 0 4]"
+foreach clock [lsort [dict keys $nominal]] {
+    set insertion -1e9
+    set earliest 1e9
+    set latest -1e9
+    set macro_pins 0
+    dict for {pin time} [dict get $late $clock] {
+        if {$time > $insertion} { set insertion $time; set insertion_pin $pin }
+    }
+    dict for {pin times} [dict get $nominal $clock] {
+        lassign $times early late_time
+        if {$early < $earliest} { set earliest $early; set earliest_pin $pin }
+        if {$late_time > $latest} { set latest $late_time; set latest_pin $pin }
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} { incr macro_pins }
+    }
+    puts $report [format "clock %s sinks %d macro_pins %d insertion_ns %.3f earliest_ns %.3f latest_ns %.3f skew_ns %.3f" \
+        $clock [dict size [dict get $nominal $clock]] $macro_pins $insertion $earliest $latest [expr {$latest - $earliest}]]
+    puts $report "sink $clock insertion [get_full_name $insertion_pin]"
+    puts $report "sink $clock earliest [get_full_name $earliest_pin]"
+    puts $report "sink $clock latest [get_full_name $latest_pin]"
+}
+puts $report "end"
+close $report

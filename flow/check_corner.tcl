@@ -1,0 +1,19 @@
+# One corner and one mode of the checked database, in a session of their own, since a session
+# with several corners loaded mixes their clock latencies. The result names the parasitics.
+proc load_check_corner {sdc} {
+    read_liberty $::env(CORNER_LIB)
+    read_liberty $::env(SRAM_LIB)
+    read_db $::env(CHECK_DB)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+
+    if {$::env(CHECK_SPEF) ne ""} {
+        read_spef $::env(CHECK_SPEF)
+        return "read from $::env(CHECK_SPEF)"
+    }
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+    estimate_parasitics -placement
+    return "estimated from placement"
+}

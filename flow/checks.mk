@@ -1,0 +1,135 @@
+# Checks of a layout stage beside the sign-off. Every *-bad-case target passes only when its check
+# fails on a committed bad input, and for the reason that the input was written to show.
+
+include tools/scan_sim.mk
+
+# the stage that the checks read, and the floorplan that utilization is held at
+CHECK_STAGE ?= 10_cts_trial
+FLOORPLAN_STAGE ?= 1_floorplan
+CHECK_DB = $(BUILD_DIR)/$(CHECK_STAGE).odb
+
+# Extracted parasitics of CHECK_STAGE, one file a corner, with % standing for ss, tt or ff
+# (build/pkd/13_route_detail_%.spef); empty for estimates from the placement.
+CHECK_SPEF ?=
+
+CHECK_CORNERS = ss:$(LIB_SLOW) tt:$(LIB_TYPICAL) ff:$(LIB_FAST)
+SCAN_SIM_DIR = $(BUILD_DIR)/scan_sim
+CASES := tests/cases
+
+.PHONY: checks checks-bad-cases check-clocks check-clocks-bad-case check-hold-share check-hold-share-bad-case \
+	check-utilization check-utilization-bad-case check-scan-shift check-scan-shift-bad-case
+
+checks: check-utilization check-clocks check-hold-share check-scan-shift
+
+checks-bad-cases: check-utilization-bad-case check-clocks-bad-case check-hold-share-bad-case check-scan-shift-bad-case
+
+# $(1) script, $(2) log: one router session, with the variables set ahead of the call
+router_session = $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+need_file = test -f $(1) || { echo "no $(1)"; exit 1; }
+
+# One session a corner, since a session with several corners loaded mixes their latencies. The
+# corner's SPEF, when given, must exist.
+corner_loop = for pair in $(CHECK_CORNERS); do \
+	corner=$${pair%%:*}; library=$${pair\#*:}; spef=$(subst %,$$corner,$(CHECK_SPEF)); \
+	test -z "$$spef" || test -f "$$spef" || { echo "no $$spef"; exit 1; }; \
+	$(1) \
+	done
+
+# skew per functional domain and clk_acq insertion, at ss, tt and ff
+check-clocks:
+	@$(call need_file,$(CHECK_DB))
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@$(call corner_loop, \
+	  report=$(REPORT_DIR)/$(CHECK_STAGE)_clocks_$$corner.txt; rm -f $$report; \
+	  CORNER=$$corner CORNER_LIB=$$library CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_REPORT=$$report \
+	    $(call router_session,flow/check_clocks.tcl,$(LOG_DIR)/$(CHECK_STAGE)_clocks_$$corner.log);)
+	python3 flow/judge_clocks.py $(REPORT_DIR)/$(CHECK_STAGE)_clocks_ss.txt $(REPORT_DIR)/$(CHECK_STAGE)_clocks_tt.txt \
+		$(REPORT_DIR)/$(CHECK_STAGE)_clocks_ff.txt --output $(REPORT_DIR)/$(CHECK_STAGE)_clocks.txt
+
+# ff over the insertion limit and tt over the skew limit, and nothing else
+check-clocks-bad-case:
+	@mkdir -p $(REPORT_DIR)
+	@! python3 flow/judge_clocks.py $(CASES)/clocks_bad_ss.txt $(CASES)/clocks_bad_tt.txt $(CASES)/clocks_bad_ff.txt \
+		--output $(REPORT_DIR)/clocks_bad_case.txt > /dev/null
+	@grep -q '^FAIL ff: clk_acq insertion 3.620 ns over 3.5 ns' $(REPORT_DIR)/clocks_bad_case.txt
+	@grep -q '^FAIL tt: clk_rd skew 0.650 ns over 0.6 ns' $(REPORT_DIR)/clocks_bad_case.txt
+	@test $$(grep -c '^FAIL' $(REPORT_DIR)/clocks_bad_case.txt) -eq 2
+	@echo "clocks bad case: failed on ff insertion and tt skew, as it must"
+
+# hold cells in standard-cell area, at each corner in both modes
+check-hold-share:
+	@$(call need_file,$(CHECK_DB))
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@$(call corner_loop, \
+	  for mode in func shift; do \
+	    report=$(REPORT_DIR)/$(CHECK_STAGE)_hold_share_$${corner}_$$mode.txt; rm -f $$report; \
+	    sdc=$$(if [ $$mode = func ]; then echo $(SDC_FUNC); else echo $(SDC_SHIFT); fi); \
+	    CORNER=$$corner CORNER_LIB=$$library CHECK_MODE=$$mode CHECK_SDC=$$sdc CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef \
+	      CHECK_REPORT=$$report \
+	      $(call router_session,flow/check_hold_share.tcl,$(LOG_DIR)/$(CHECK_STAGE)_hold_share_$${corner}_$$mode.log); \
+	  done;)
+	python3 flow/check_hold_share.py $(foreach corner,ss tt ff,$(foreach mode,func shift,\
+		$(REPORT_DIR)/$(CHECK_STAGE)_hold_share_$(corner)_$(mode).txt)) --output $(REPORT_DIR)/$(CHECK_STAGE)_hold_share.txt
+
+# hold cells at 9.1% of the cell area, and needed at 8.4% at ff in functional mode
+check-hold-share-bad-case:
+	@mkdir -p $(REPORT_DIR)
+	@! python3 flow/check_hold_share.py $(foreach corner,ss tt ff,$(foreach mode,func shift,\
+		$(CASES)/hold_share_bad_$(corner)_$(mode).txt)) --output $(REPORT_DIR)/hold_share_bad_case.txt > /dev/null
+	@grep -q '^FAIL hold cells take 9.10% of standard-cell area' $(REPORT_DIR)/hold_share_bad_case.txt
+	@grep -q '^FAIL ff func: needed hold cells take 8.40%' $(REPORT_DIR)/hold_share_bad_case.txt
+	@test $$(grep -c '^FAIL' $(REPORT_DIR)/hold_share_bad_case.txt) -eq 2
+	@echo "hold share bad case: failed on the share and the ff share, as it must"
+
+# held to the plan at the floorplan, reported at CHECK_STAGE
+check-utilization:
+	@$(call need_file,$(BUILD_DIR)/$(FLOORPLAN_STAGE).odb)
+	@$(call need_file,$(CHECK_DB))
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@for stage in $(sort $(FLOORPLAN_STAGE) $(CHECK_STAGE)); do \
+	  report=$(REPORT_DIR)/$${stage}_utilization_area.txt; rm -f $$report; \
+	  CHECK_STAGE=$$stage CHECK_DB=$(BUILD_DIR)/$$stage.odb CHECK_REPORT=$$report \
+	    $(call router_session,flow/check_utilization.tcl,$(LOG_DIR)/$${stage}_utilization.log); \
+	done
+	python3 flow/check_utilization.py --floorplan $(REPORT_DIR)/$(FLOORPLAN_STAGE)_utilization_area.txt \
+		$(if $(filter-out $(FLOORPLAN_STAGE),$(CHECK_STAGE)),--stage $(REPORT_DIR)/$(CHECK_STAGE)_utilization_area.txt) \
+		--output $(REPORT_DIR)/$(CHECK_STAGE)_utilization.txt
+
+# a floorplan at 48.3%
+check-utilization-bad-case:
+	@mkdir -p $(REPORT_DIR)
+	@! python3 flow/check_utilization.py --floorplan $(CASES)/utilization_bad_floorplan.txt \
+		--output $(REPORT_DIR)/utilization_bad_case.txt > /dev/null
+	@grep -q '^FAIL 1_floorplan: utilization 48.30%, not 46.0' $(REPORT_DIR)/utilization_bad_case.txt
+	@test $$(grep -c '^FAIL' $(REPORT_DIR)/utilization_bad_case.txt) -eq 1
+	@echo "utilization bad case: failed on the floorplan's 48.3%, as it must"
+
+# every chain shifted in the simulator, on the netlist of CHECK_STAGE, with its chains from the database
+check-scan-shift:
+	@$(call need_file,$(CHECK_DB))
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR) $(SCAN_SIM_DIR)
+	@NETLIST_STAGE=$(CHECK_STAGE) $(call router_session,flow/write_netlist.tcl,$(LOG_DIR)/$(CHECK_STAGE)_netlist.log)
+	@rm -f $(REPORT_DIR)/$(CHECK_STAGE)_scan_chains.txt
+	@CHECK_DB=$(CHECK_DB) CHAINS_REPORT=$(REPORT_DIR)/$(CHECK_STAGE)_scan_chains.txt \
+		$(call router_session,flow/check_scan_chains.tcl,$(LOG_DIR)/$(CHECK_STAGE)_scan_chains.log)
+	python3 flow/check_scan_shift.py plusargs --chains $(REPORT_DIR)/$(CHECK_STAGE)_scan_chains.txt \
+		--output $(SCAN_SIM_DIR)/$(CHECK_STAGE).args
+	@rm -f $(SCAN_SIM_DIR)/$(CHECK_STAGE).log $(SCAN_SIM_DIR)/$(CHECK_STAGE).status
+	@$(call scan_shift_sim,$(BUILD_DIR)/$(CHECK_STAGE).v,$(SCAN_SIM_DIR)/$(CHECK_STAGE).args,$(SCAN_SIM_DIR)/$(CHECK_STAGE).log)
+	python3 flow/check_scan_shift.py judge --chains $(REPORT_DIR)/$(CHECK_STAGE)_scan_chains.txt \
+		--log $(SCAN_SIM_DIR)/$(CHECK_STAGE).log --status $(SCAN_SIM_DIR)/$(CHECK_STAGE).status \
+		--output $(REPORT_DIR)/$(CHECK_STAGE)_scan_shift.txt
+
+# chain 0's lockup latch opened by the wrong tree, which only the simulation can see
+check-scan-shift-bad-case:
+	@mkdir -p $(REPORT_DIR) $(SCAN_SIM_DIR)
+	@python3 flow/check_scan_shift.py plusargs --chains $(CASES)/scan_shift_bad_chains.txt --output $(SCAN_SIM_DIR)/bad_case.args
+	@rm -f $(SCAN_SIM_DIR)/bad_case.log $(SCAN_SIM_DIR)/bad_case.status
+	@$(call scan_shift_sim,$(CASES)/scan_shift_bad.v,$(SCAN_SIM_DIR)/bad_case.args,$(SCAN_SIM_DIR)/bad_case.log)
+	@! python3 flow/check_scan_shift.py judge --chains $(CASES)/scan_shift_bad_chains.txt --log $(SCAN_SIM_DIR)/bad_case.log \
+		--status $(SCAN_SIM_DIR)/bad_case.status --output $(REPORT_DIR)/scan_shift_bad_case.txt > /dev/null
+	@grep -q '^FAIL chain 0: [0-9]* bits wrong at scan_out\[0\]' $(REPORT_DIR)/scan_shift_bad_case.txt
+	@! grep -q '^FAIL chain [1-7]' $(REPORT_DIR)/scan_shift_bad_case.txt
+	@test $$(grep -c '^ *[0-7] *3 *[01] *0 ' $(REPORT_DIR)/scan_shift_bad_case.txt) -eq 7
+	@echo "scan shift bad case: chain 0 failed and the other seven shifted, as they must"
