@@ -31,7 +31,7 @@ STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_place_global 8_
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: synth floorplan place cts-trial ci-flow check-floorplan check-floorplan-bad-case clean
+.PHONY: synth floorplan place cts cts-trial ci-flow check-floorplan check-floorplan-bad-case clean
 
 # Content stamps: a stamp file is rewritten only when the sha256 of its inputs changes, so a
 # stage is redone when what it reads changes, not when a file is touched. Each stage is made by
@@ -59,6 +59,9 @@ ci-flow: synth
 	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(LOG_DIR)/*.log
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(BUILD_DIR)/8_scan_stitch.def
 
+cts: place
+	@$(MAKE) --no-print-directory $(BUILD_DIR)/10_cts.odb
+
 cts-trial: place
 	@$(MAKE) --no-print-directory $(BUILD_DIR)/10_cts_trial.odb
 
@@ -78,11 +81,15 @@ $(BUILD_DIR)/1_floorplan.odb: $$(call stamp,$(NETLIST) $$(call stage_inputs,floo
 $(BUILD_DIR)/10_cts_trial.odb: $$(call stamp,$(BUILD_DIR)/9_place_detail.odb $$(call stage_inputs,cts_trial) $(LIB_TYPICAL) $(LIB_FAST),$(PNR_VERSION))
 	$(PNR) flow/cts_trial.tcl > $(LOG_DIR)/10_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts_trial.log; exit 1; }
 
-# the other stages follow one pattern: previous database, stage, script
+$(BUILD_DIR)/10_cts.odb: $$(call stamp,$(BUILD_DIR)/9_place_detail.odb $$(call stage_inputs,cts) $(SDC_SHIFT) $(LIB_TYPICAL) $(LIB_FAST),$(PNR_VERSION))
+	$(PNR) flow/cts.tcl > $(LOG_DIR)/10_cts.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts.log; exit 1; }
+
+# the other stages follow one pattern: previous database, stage, script, and any further inputs
 define layout_stage
-$(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $$$$(call stage_inputs,$(3)),$(PNR_VERSION))
+$(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $$$$(call stage_inputs,$(3)) $(4),$(PNR_VERSION))
 	$$(PNR) flow/$(3).tcl > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
 endef
+CORNER_LIBS := $(LIB_TYPICAL) $(LIB_FAST)
 $(eval $(call layout_stage,1_floorplan,2_macros,macros))
 $(eval $(call layout_stage,2_macros,3_pins,pins))
 $(eval $(call layout_stage,3_pins,4_taps,taps))
@@ -91,6 +98,42 @@ $(eval $(call layout_stage,5_pdn,6_scan_swap,scan_swap))
 $(eval $(call layout_stage,6_scan_swap,7_place_global,place_global))
 $(eval $(call layout_stage,7_place_global,8_scan_stitch,scan_stitch))
 $(eval $(call layout_stage,8_scan_stitch,9_place_detail,place_detail))
+$(eval $(call layout_stage,10_cts,11_hold,hold,$(CORNER_LIBS)))
+$(eval $(call layout_stage,11_hold,12_hold_shift,hold_shift,$(CORNER_LIBS) $(SDC_SHIFT)))
+$(eval $(call layout_stage,12_hold_shift,13_route_global,route_global,$(CORNER_LIBS)))
+$(eval $(call layout_stage,13_route_global,14_route_detail,route_detail))
+$(eval $(call layout_stage,14_route_detail,15_fill,fill))
+
+ROUTE_STAGES := 11_hold 12_hold_shift 13_route_global 14_route_detail 15_fill
+FINAL := $(BUILD_DIR)/15_fill
+GDS := $(BUILD_DIR)/$(DESIGN_TOP).gds
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+.PHONY: route gds
+route: cts
+	@$(call run_stages,$(ROUTE_STAGES))
+
+# hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists and the SDC of each mode
+HANDOFF := $(BUILD_DIR)/handoff
+.PHONY: views
+views: gds
+	@mkdir -p $(HANDOFF)
+	@for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(FINAL).v $(FINAL)_power.v $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# layout of the routed design, from its DEF, with the kit's cell and SRAM layouts
+gds: route
+	@$(MAKE) --no-print-directory $(GDS)
+
+$(GDS): $$(call stamp,$(FINAL).def flow/gds.py $(CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --output $@ \
+		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
 # rows are checked against the keep-outs at any stage, and the cells too once they are legal
 PLACED_DEF ?= $(BUILD_DIR)/9_place_detail.def
@@ -111,3 +154,20 @@ PICTURE_DEF ?= $(BUILD_DIR)/9_place_detail.def
 picture: place
 	python3 flow/picture.py --def $(PICTURE_DEF) --lef $(CELL_LEF) $(SRAM_LEF) --output $(BUILD_DIR)/placed.png --width 640
 include tools/eqcheck.mk
+include tb/bench.mk
+include tools/sim.mk
+
+# checks of every landing: the README's test command
+SIGNOFF_CI := lock,design,bench,mutants
+.PHONY: ci
+ci:
+	signoff run signoff/pkd.toml --only $(SIGNOFF_CI) --out build/signoff-ci
+	@$(MAKE) --no-print-directory model-test
+	@$(MAKE) --no-print-directory check-floorplan-bad-case
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory eqcheck
+	@$(MAKE) --no-print-directory eqcheck-bad-case
+	signoff run signoff/pkd.toml --early $(BUILD_DIR)/8_scan_stitch.def --out build/signoff-early
+	@$(MAKE) --no-print-directory unit-sim
+	@$(MAKE) --no-print-directory xcheck-sim
+include flow/checks.mk

@@ -90,3 +90,42 @@ proc bank_band {} {
     }
     return [list $low $high]
 }
+
+# the three corners of hold repair and sign-off; the SRAM has a typical view only, which every
+# corner shares
+proc load_corners {previous sdc} {
+    define_corners ss tt ff
+    foreach {corner library} [list ss $::env(LIB_SLOW) tt $::env(LIB_TYPICAL) ff $::env(LIB_FAST)] {
+        read_liberty -corner $corner $library
+        read_liberty -corner $corner $::env(SRAM_LIB)
+    }
+    read_db $::env(BUILD_DIR)/$previous.odb
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+    set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+# worst setup and hold slack of every corner, one line each
+proc report_corners {name} {
+    set report [open $::env(REPORT_DIR)/${name}_corners.txt w]
+    foreach corner {ss tt ff} {
+        set line $corner
+        foreach {check delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+            append line [format " %s_wns %.3f" $check [get_property $path slack]]
+        }
+        puts $report $line
+    }
+    close $report
+}
+
+# Padding for every legalization. One free site on each side of every cell spreads the dense
+# read and enqueue muxes, whose wires overflowed met1 and met3 at global route. conb_1 beside
+# some cells breaks npc.2, so it keeps its site free even without the global padding.
+proc set_cell_padding {} {
+    set_placement_padding -global -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}

@@ -2,10 +2,10 @@ source flow/load.tcl
 load_stage 8_scan_stitch
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_cell_padding
 
 # the chains, lockup latches and scan_en tree settle among the placed cells
-global_placement -timing_driven -incremental -density 0.60
+global_placement -timing_driven -incremental -density 0.45
 global_connect
 
 # electrical limits and setup at the slow corner, then legal places

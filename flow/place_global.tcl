@@ -4,8 +4,7 @@ load_stage 6_scan_swap
 # signals on met1 to met4; met5 carries only the grid
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on either side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_cell_padding
 
 # the band between the bank rows, inside the banks' keep-outs
 set block [ord::get_db_block]
@@ -50,6 +49,9 @@ proc port_registers {patterns} {
 # between them left the correction stages far from their inputs (-2.6 ns), so the placer keeps
 # that logic in the band by its connections alone.
 proc fence {name box instances} {
+    if {![llength $instances]} {
+        error "fence $name holds no instance"
+    }
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
@@ -65,7 +67,37 @@ fence west_inputs [list [$core xMin] $band_low $west_end $band_high] $inputs
 fence east_outputs [list $last_bank_x $band_low $east_end $band_high] $outputs
 puts "fenced: [llength $inputs] input and [llength $outputs] output registers"
 
-global_placement -timing_driven -density 0.60
+# Write queues were also tried in strips along their banks' write-port edges, as wide as the
+# banks. That took the enqueue wires of all six level streams to every strip and left 4,805
+# overflowed edges at global route, against 93 without those fences, so the queues stay free.
+
+# The south banks' read capture was also tried in a fence along the south edge, beside their
+# read ports. Its 4:1 mux then spread outside the 65 um strip and clk_rd missed by 0.83 ns at
+# global route, so the readout, its capture registers and the count synchronizers stay free.
+
+# The channels between banks of a row stay free of cells, because wires from the band to the
+# north and south strips pass through them and the router overflowed at their mouths. The
+# blockages are soft, so buffers of later repairs may still go there.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend rows [[$inst getBBox] yMin] [$inst getBBox]
+    }
+}
+set channels 0
+dict for {row boxes} $rows {
+    set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+        $blockage setSoft
+        incr channels
+    }
+}
+puts "channel blockages: $channels"
+
+# The cells fill about a fifth of the space outside the banks, so a density target well under
+# the stock one spreads them and keeps local routing demand low.
+global_placement -timing_driven -routability_driven -density 0.45
 global_connect
 
 # banks: inside the core, on the manufacturing grid, clear of each other

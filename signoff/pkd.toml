@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pkd/synth.v"
-def = "build/pkd/9_place_detail.def"
+def = "build/pkd/15_fill.def"
+gds = "build/pkd/pkd_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +21,12 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { slow = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/pkd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/sram_model.sv"]
+
+# The kit's Liberty gives the address and mask pins a 0.04 ns transition limit that no cell
+# meets; the run-time copy drops it, and the SDC holds them to 0.5 ns, the macro's default.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "0.04 ns transition limit of the SRAM address and mask pins, which no kit cell meets; held to the SDC's 0.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

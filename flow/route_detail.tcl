@@ -1,0 +1,18 @@
+source flow/load.tcl
+load_stage 13_route_global
+set_cell_padding
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(REPORT_DIR)/14_route_detail_drc.rpt
+
+# antenna rules broken by the finished wires get diodes and a second routing pass
+if {[check_antennas -report_file $::env(REPORT_DIR)/14_route_detail_antenna_first.txt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    detailed_placement
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
+        -output_drc $::env(REPORT_DIR)/14_route_detail_drc.rpt
+}
+check_antennas -report_file $::env(REPORT_DIR)/14_route_detail_antenna.txt
+global_connect
+save_stage 14_route_detail
