@@ -622,7 +622,13 @@ Integration rules
 
 The top level must withhold ``smp_trig`` from every channel, from the frame
 that restarts them or the ``rst_acq_n`` pulse until all four channels read
-the armed bit, so that their acquisitions start on the same word.
+the armed bit, so that their acquisitions start on the same word. A channel
+that was armed before the frame can still read armed for a short time after
+its strobe falls, while the frame crosses to ``clk_acq`` and the cleared bit
+crosses back to ``clk_rd``. Status reads accepted from 300 ns after the
+strobe falls at the last channel of the chain show the restart (4
+``clk_ring`` cycles for the frame to take effect, then the synchronizer and
+the bound of one ``clk_acq`` period), so the wait for armed starts there.
 
 An acquisition is ended with a frame whose stop bit is set, sent after the
 last sample word of interest. The data of a running acquisition that is not
