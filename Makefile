@@ -104,8 +104,23 @@ $(eval $(call layout_stage,12_hold_shift,13_route_global,route_global,$(CORNER_L
 $(eval $(call layout_stage,13_route_global,14_route_detail,route_detail))
 $(eval $(call layout_stage,14_route_detail,15_fill,fill))
 
+# parasitics of a routed stage, one session a corner
+define extraction
+$(BUILD_DIR)/$(1)_ss.spef $(BUILD_DIR)/$(1)_tt.spef $(BUILD_DIR)/$(1)_ff.spef &: $$$$(call stamp,$(BUILD_DIR)/$(1).odb flow/extract.tcl flow/load.tcl $(LIB_SLOW) $(CORNER_LIBS) $(SRAM_LIB),$(PNR_VERSION))
+	@for corner in ss tt ff; do \
+		EXTRACT_STAGE=$(1) EXTRACT_CORNER=$$$$corner $$(PNR) flow/extract.tcl > $$(LOG_DIR)/$(1)_extract_$$$$corner.log 2>&1 \
+			|| { tail -20 $$(LOG_DIR)/$(1)_extract_$$$$corner.log; exit 1; }; \
+	done
+endef
+$(eval $(call extraction,15_fill))
+$(eval $(call extraction,16_eco))
+
+# hold repair on the routed database with its extracted parasitics
+$(BUILD_DIR)/16_eco.odb: $$(call stamp,$(BUILD_DIR)/15_fill.odb $(BUILD_DIR)/15_fill_ss.spef $(BUILD_DIR)/15_fill_tt.spef $(BUILD_DIR)/15_fill_ff.spef $$(call stage_inputs,eco) $(CORNER_LIBS),$(PNR_VERSION))
+	$(PNR) flow/eco.tcl > $(LOG_DIR)/16_eco.log 2>&1 || { tail -20 $(LOG_DIR)/16_eco.log; exit 1; }
+
 ROUTE_STAGES := 11_hold 12_hold_shift 13_route_global 14_route_detail 15_fill
-FINAL := $(BUILD_DIR)/15_fill
+FINAL := $(BUILD_DIR)/16_eco
 GDS := $(BUILD_DIR)/$(DESIGN_TOP).gds
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
@@ -113,6 +128,9 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 .PHONY: route gds
 route: cts
 	@$(call run_stages,$(ROUTE_STAGES))
+	@$(MAKE) --no-print-directory $(BUILD_DIR)/15_fill_ss.spef
+	@$(MAKE) --no-print-directory $(FINAL).odb
+	@$(MAKE) --no-print-directory $(FINAL)_ss.spef
 
 # hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists and the SDC of each mode
 HANDOFF := $(BUILD_DIR)/handoff
@@ -123,14 +141,14 @@ views: gds
 		VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(GDS) $(FINAL).v $(FINAL)_power.v $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cp $(GDS) $(FINAL).v $(FINAL)_power.v $(FINAL)_ss.spef $(FINAL)_tt.spef $(FINAL)_ff.spef $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # layout of the routed design, from its DEF, with the kit's cell and SRAM layouts
 gds: route
 	@$(MAKE) --no-print-directory $(GDS)
 
-$(GDS): $$(call stamp,$(FINAL).def flow/gds.py $(CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
+$(GDS): $$(call stamp,$(FINAL).odb flow/gds.py $(CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN_TOP) --output $@ \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
@@ -171,3 +189,17 @@ ci:
 	@$(MAKE) --no-print-directory unit-sim
 	@$(MAKE) --no-print-directory xcheck-sim
 include flow/checks.mk
+
+# The whole layout from a clean checkout to GDS and the hand-off views, then the sign-off and the
+# project's own checks on the routed database with its extracted parasitics. Every step runs even
+# when one before it failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/pkd
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory views
+	@status=0; \
+	signoff run signoff/pkd.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=16_eco CHECK_SPEF=$(BUILD_DIR)/16_eco_%.spef || status=1; \
+	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
+	$(MAKE) --no-print-directory xcheck-sim || status=1; \
+	exit $$status

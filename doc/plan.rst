@@ -398,6 +398,24 @@ the north edge and drive the north and south strips. Skew is held within
 trees, whose insertion delays differ, so every chain that changes domain has
 a lockup latch (``dlxtn``).
 
+The tree builder balances each net it is given on its own, and a first tree
+that left the gated queue and table entries to it ended three levels deeper
+than the free registers (4.39 ns insertion and 1.84 ns skew at ss). The
+trees are therefore built down to leaf drivers. Every register, latch and
+bank clock pin hangs from a driver of its own cluster, either a copy of its
+clock gate placed among the cluster or a buffer where it is free, so gated
+and free registers pass the same number of stages. The ``clk_acq`` trunk is
+an inverter after the root mux that drives two halves along the middle of
+the band, each from its own inverter, on a rule of three times the width and
+twice the spacing of met3 and met4. Taps on the halves each take an equal
+share of the leaf drivers, at most 120 um wide, and the builder builds the
+tree below each tap. Pad buffers after each tree's first stage then bring
+the trees to the same arrival, judged on a global route of the clock nets.
+Every cell that drives a clock net is kept from later resizing, so the repair
+stages cannot undo the match. The copies take the clock gates from 119 to
+about 1,100 and the clock cells to about 41,000 um\ :sup:`2`. A coarser
+gating in the RTL would cut both and has not been measured.
+
 Scan
 ----
 

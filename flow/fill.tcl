@@ -8,6 +8,4 @@ check_placement
 
 # the database and DEF are written before any extraction, which would drop the router's patches
 save_stage 15_fill
-write_verilog $::env(BUILD_DIR)/15_fill.v
-write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(BUILD_DIR)/15_fill_power.v
 report_design_area > $::env(REPORT_DIR)/15_fill_area.txt

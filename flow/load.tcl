@@ -129,3 +129,12 @@ proc set_cell_padding {} {
     set_placement_padding -global -left 1 -right 1
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
+
+# Electrical repair with scan_en free. scan_en is held constant by case analysis in both modes,
+# and the repair then leaves its buffer tree alone, so the case is lifted for the repair and set
+# again after it.
+proc repair_design_with_scan_enable {value} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis $value [get_ports scan_en]
+}

@@ -10,7 +10,7 @@ global_connect
 
 # electrical limits and setup at the slow corner, then legal places
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable 0
 repair_timing -setup
 detailed_placement
 check_placement

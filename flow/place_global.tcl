@@ -6,6 +6,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 set_cell_padding
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # the band between the bank rows, inside the banks' keep-outs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

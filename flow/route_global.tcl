@@ -17,7 +17,7 @@ report_corners 13_route_global_first
 
 # repairs on global-route parasitics, with the routes of changed nets redone
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable 0
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
 detailed_placement

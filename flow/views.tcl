@@ -4,21 +4,18 @@ source flow/load.tcl
 # view would take the slow corner's clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set library [dict get [list ss $::env(LIB_SLOW) tt $::env(LIB_TYPICAL) ff $::env(LIB_FAST)] $corner]
-set rules [dict get {ss max tt nom ff min} $corner]
 set output $::env(VIEW_DIR)
 
 read_liberty $library
 read_liberty $::env(SRAM_LIB)
-read_db $::env(BUILD_DIR)/15_fill.odb
+read_db $::env(BUILD_DIR)/16_eco.odb
 
 # the port drivers are the chip's, so the timing model leaves them out
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC_FUNC)
 
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-write_spef $output/$::env(DESIGN_TOP)_$corner.spef
-read_spef $output/$::env(DESIGN_TOP)_$corner.spef
+read_spef $::env(BUILD_DIR)/16_eco_$corner.spef
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $output/$::env(DESIGN_TOP)_$corner.lib
 
 report_checks -path_delay min_max -group_path_count 5 -format end > $output/$::env(DESIGN_TOP)_$corner.timing.txt

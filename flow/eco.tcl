@@ -1,0 +1,53 @@
+source flow/load.tcl
+
+# Hold at ss, tt and ff on extracted parasitics of the routed database. Cells that the repair adds,
+# resizes or moves lose their nets' wires, and only those nets are routed again.
+load_corners 15_fill $::env(SDC_FUNC)
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $::env(BUILD_DIR)/15_fill_$corner.spef
+}
+report_corners 16_eco_before
+set_cell_padding
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+detailed_placement
+
+set changed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$master getName]]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr changed
+        }
+    }
+}
+puts "nets routed again: $changed"
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(REPORT_DIR)/16_eco_drc.rpt
+check_antennas -report_file $::env(REPORT_DIR)/16_eco_antenna.txt
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# the database and DEF are written before any extraction, which would drop the router's patches
+save_stage 16_eco
+write_verilog $::env(BUILD_DIR)/16_eco.v
+write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(BUILD_DIR)/16_eco_power.v
+report_design_area > $::env(REPORT_DIR)/16_eco_area.txt
