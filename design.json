@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=sweep +sweep=transfer",
       "+test=sweep +sweep=clear",
-      "+test=xcheck +seed=2"
+      "+test=xcheck +seed=2",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,6 +62,17 @@ module pkd_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
+  // scan shift: the functional clocks stop low and the bench drives the
+  // ports itself on scan_clk
+  bit clocks_held;
+  bit scan_phase;
+  logic scan_ring_data;
+  logic scan_ring_strobe;
+  logic scan_req_valid;
+  logic [15:0] scan_req_addr;
+  wire port_req_valid;
+  wire [15:0] port_req_addr;
+
   // ring: controller, channel A, the design, channels B and C
   logic ring_chain;
   logic control_data;
@@ -111,6 +122,12 @@ module pkd_tb;
   int stream_since_trigger;
   bit trigger_next;
   bit stream_saturating;
+  bit trigger_all;
+  bit record_triggers;
+  realtime recorded_triggers[$];
+  bit record_words;
+  sample_t recorded_words[$];
+  realtime recorded_times[$];
   longint words_taken;
   int pending_triggers;
 
@@ -207,18 +224,21 @@ module pkd_tb;
     .scan_out(scan_out)
   );
 
+  assign rd_req_valid = scan_phase ? scan_req_valid : port_req_valid;
+  assign rd_req_addr = scan_phase ? scan_req_addr : port_req_addr;
+
   pkd_tb_read_port u_read (
     .clk(clk_rd),
     .rst_pin_n(rst_rd_n),
-    .req_valid(rd_req_valid),
-    .req_addr(rd_req_addr),
+    .req_valid(port_req_valid),
+    .req_addr(port_req_addr),
     .req_ready(rd_req_ready),
     .rsp_valid(rd_rsp_valid),
     .rsp_data(rd_rsp_data)
   );
 
-  assign ring_data_in = ring_chain ? a_data : control_data;
-  assign ring_strobe_in = ring_chain ? a_strobe : control_strobe;
+  assign ring_data_in = scan_phase ? scan_ring_data : ring_chain ? a_data : control_data;
+  assign ring_strobe_in = scan_phase ? scan_ring_strobe : ring_chain ? a_strobe : control_strobe;
 
   pkd_tb_ring_channel u_ring_a (
     .clk(clk_ring),
@@ -275,12 +295,13 @@ module pkd_tb;
     return limit * (real'(draw) - 500.0) / 500.0;
   endfunction
 
-  // clocks with odd offsets, and a small jitter on the two slower ones
+  // clocks with odd offsets, and a small jitter on the two slower ones; a
+  // held clock skips its rising edges and so stops low
   initial begin
     clk_acq = 0;
     #1.9;
     forever begin
-      clk_acq = 1;
+      clk_acq = !clocks_held;
       #(acq_period / 2.0);
       clk_acq = 0;
       #(acq_period / 2.0);
@@ -291,7 +312,7 @@ module pkd_tb;
     clk_rd = 0;
     #3.7;
     forever begin
-      clk_rd = 1;
+      clk_rd = !clocks_held;
       #(rd_period / 2.0 + jitter(0.15));
       clk_rd = 0;
       #(rd_period / 2.0 + jitter(0.15));
@@ -302,7 +323,7 @@ module pkd_tb;
     clk_ring = 0;
     #11.3;
     forever begin
-      clk_ring = 1;
+      clk_ring = !clocks_held;
       #(ring_period / 2.0 + jitter(0.4));
       clk_ring = 0;
       #(ring_period / 2.0 + jitter(0.4));
@@ -320,8 +341,9 @@ module pkd_tb;
     return model.ignored + pending_triggers;
   endfunction
 
-  // counts read from here on may belong to either acquisition until they fall
-  function automatic void begin_restart(logic [15:0] control);
+  // counts read from here on may belong to either acquisition until they fall;
+  // after a frame the path restarts and ignores triggers until it reads armed
+  function automatic void begin_restart(logic [15:0] control, bit through_restart = 0);
     for (int i = 0; i < COUNTERS; i++) begin
       if (model != null && (!counter_transition[i] || counter_bound(i) > counter_old_limit[i]))
         counter_old_limit[i] = counter_bound(i);
@@ -330,6 +352,8 @@ module pkd_tb;
     resolve_tag = 32'hFFFF_FFFF;
     generation++;
     model = new(control[1:0], control[5:2], control[6]);
+    if (through_restart)
+      model.state = STATE_RESTARTING;
     model_is_new = 1;
   endfunction
 
@@ -432,6 +456,8 @@ module pkd_tb;
           trigger_next = 0;
         end else if (stream_triggers && stream_trigger_period > 0 && stream_since_trigger >= stream_trigger_period - 1)
           next.trig = 1;
+        else if (trigger_all)
+          next.trig = 1;
         stream_since_trigger = next.trig ? 0 : stream_since_trigger + 1;
       end
     end
@@ -469,6 +495,8 @@ module pkd_tb;
       words_taken++;
       if (smp_trig)
         pending_triggers++;
+      if (smp_trig && record_triggers)
+        recorded_triggers.push_back($realtime);
     end
   end
 
@@ -523,6 +551,10 @@ module pkd_tb;
             fail($sformatf("word sampled at edge %0d left in cycle %0d", head.cycle, acq_cycle));
           corrected = check_corrected(head, cor_data);
           model.push(corrected, head.trig);
+          if (record_words) begin
+            recorded_words.push_back('{trig: head.trig, valid: 1'b1, data: corrected});
+            recorded_times.push_back(head.time_taken);
+          end
           if (case_cor.size() > 0) begin
             expected_case = case_cor.pop_front();
             if (cor_data !== expected_case)
@@ -815,6 +847,8 @@ module pkd_tb;
     repeat (6)
       @(negedge clk_rd);
     wait_status(7, "armed", 40);
+    if (model.state == STATE_RESTARTING)
+      model.state = STATE_ARMED;
     resolve_restart();
     read_block(ADDR_COUNTS, 6, counts);
     for (int level = 0; level < LEVELS; level++)
@@ -949,7 +983,7 @@ module pkd_tb;
     if (acq_resets != resets)
       return;
     if (restart)
-      begin_restart(control);
+      begin_restart(control, 1);
     else if (control[8])
       model.stop();
     live_control = {9'h0, control[6:0]};
@@ -1360,12 +1394,75 @@ module pkd_tb;
     stop_acquisition();
     compare_with_model("frame in mid-acquisition", 0);
     background = 0;
+
+    // review case 12: 32 segments of 64 words at R0 = 16 closed by a stop,
+    // then the same with a last segment of 37 words, whose level 0 group is
+    // padded; every level writes and publishes its closing words
+    control = 16'h0043;
+    configure(control, random_gains(), random_offsets());
+    for (int last = 0; last < 2; last++) begin
+      stream_on = 0;
+      for (int segment = 0; segment < TABLE_ENTRIES; segment++)
+        for (int i = 0; i < (last == 1 && segment == TABLE_ENTRIES - 1 ? 37 : 64); i++) begin
+          entry.valid = 1;
+          entry.trig = i == 0;
+          entry.data = sample_word();
+          sample_queue.push_back(entry);
+        end
+      wait_samples_sent();
+      acq_cycles(20);
+      stop_acquisition();
+      compare_with_model(last == 0 ? "32 segments of 64 words" : "32 segments, the last of 37 words", 0);
+      check_closed_segments(last == 1);
+      control[7] = 1;
+      configure(control, trim_gain, trim_offset);
+    end
+  endtask
+
+  // counts and table of 32 segments at R0 = 16, worked out from the
+  // interface document: a segment of 64 words gives 32, 8, 2, 1, 1 and 1 words
+  // a level, one of 37 words 20, 5, 2, 1, 1 and 1
+  task automatic check_closed_segments(bit short_last);
+    logic [31:0] data[];
+    int per_segment[LEVELS];
+    int last_words[LEVELS];
+    int start;
+    int expected;
+
+    per_segment = '{32, 8, 2, 1, 1, 1};
+    last_words = short_last ? '{20, 5, 2, 1, 1, 1} : per_segment;
+    read_block(ADDR_TABLE, 104, data);
+    for (int level = 0; level < LEVELS; level++) begin
+      expected = 31 * per_segment[level] + last_words[level];
+      if (data[96 + level] !== 32'(expected))
+        fail($sformatf("32 segments: level %0d count %0d, expected %0d", level, data[96 + level], expected));
+    end
+    if (data[102][9:0] !== 10'h220 || data[102][31:24] !== 8'd0)
+      fail($sformatf("32 segments: status %h, expected closed with 32 entries", data[102]));
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      for (int level = 0; level < LEVELS; level++) begin
+        case (level)
+          0: start = data[3*k][10:0];
+          1: start = data[3*k][20:11];
+          2: start = data[3*k][29:21];
+          3: start = data[3*k + 1][7:0];
+          4: start = data[3*k + 1][14:8];
+          default: start = data[3*k + 1][21:15];
+        endcase
+        if (start != k * per_segment[level])
+          fail($sformatf("32 segments: entry %0d starts level %0d at %0d, expected %0d", k, level, start, k * per_segment[level]));
+      end
+      if (data[3*k + 2] !== 32'(64 * k))
+        fail($sformatf("32 segments: entry %0d word count %0d, expected %0d", k, data[3*k + 2], 64 * k));
+    end
   endtask
 
   // review finding 2 and the acquisition controls
   task automatic test_restart();
     logic [15:0] control;
     logic [31:0] status;
+    logic [31:0] counts[];
+    bit wrapped;
 
     start_up();
     stream_saturating = 0;
@@ -1382,9 +1479,10 @@ module pkd_tb;
     trigger_next = 1;
     acq_cycles(3000);
 
-    // the arm bit with unchanged settings, counts read throughout
+    // review cases 2 and 13: the arm bit with unchanged settings while
+    // running unsegmented, counts read throughout
     control[7] = 1;
-    send_frame(current_frame(control), EXPECT_LOAD);
+    frame_with_restart(current_frame(control), "arm bit while running, unsegmented");
     wait_armed();
     acq_cycles(50);
     trigger_next = 1;
@@ -1414,19 +1512,129 @@ module pkd_tb;
     stop_acquisition();
     compare_with_model("stop when closed", 0);
 
-    // the arm bit from the closed state
+    // the arm bit from the closed state, and again while running segmented
     control[7] = 1;
-    configure(control, trim_gain, trim_offset);
+    frame_with_restart(current_frame(control), "arm bit when closed");
+    wait_armed();
     short_acquisition(300, "armed again after a stop");
+    stream_on = 1;
+    frame_with_restart(current_frame(control), "arm bit while running, segmented");
+    wait_armed();
+    short_acquisition(300, "armed again while running");
 
     // stop and arm in one frame: a restart with no closing words
+    stream_on = 1;
+    trigger_next = 1;
+    acq_cycles(100);
     control[8] = 1;
-    configure(control, trim_gain, trim_offset);
+    frame_with_restart(current_frame(control), "stop with arm");
+    wait_armed();
     read_word(ADDR_STATUS, status);
     if (status[7] !== 1'b1 || status[9] !== 1'b0)
       fail($sformatf("stop with arm: status %h", status));
     short_acquisition(200, "after stop with arm");
     background = 0;
+
+    // review case 15: a long acquisition wraps the regions of levels 0 to 2,
+    // and its counts tell it from a short one
+    control = 16'h0000;
+    configure(control, random_gains(), random_offsets());
+    for (int length = 0; length < 2; length++) begin
+      stream_on = 1;
+      stream_valid_percent = 100;
+      trigger_next = 1;
+      wait_trigger_sent();
+      acq_cycles(length == 0 ? 3000 : 100);
+      stop_acquisition();
+      compare_with_model(length == 0 ? "long acquisition" : "short acquisition", 0);
+      read_block(ADDR_COUNTS, 7, counts);
+      for (int level = 0; level < LEVELS; level++) begin
+        wrapped = counts[level] > region_words(level);
+        if (wrapped != (length == 0 && level <= 2))
+          fail($sformatf("%s acquisition: level %0d count %0d against a region of %0d words", length == 0 ? "long" : "short", level, counts[level], region_words(level)));
+      end
+      if (counts[6][17:11] !== 7'h0)
+        fail($sformatf("%s acquisition: status %h has wrap or overflow set", length == 0 ? "long" : "short", counts[6]));
+      control[7] = 1;
+      frame_with_restart(current_frame(control), "arm bit after the long acquisition");
+      wait_armed();
+    end
+
+    // stops while the sample bus runs on, with phase 0 and with phase 7
+    for (int phase = 0; phase < 2; phase++) begin
+      control = phase == 0 ? 16'h0000 : 16'h005C;
+      configure(control, random_gains(), random_offsets());
+      stream_on = 1;
+      stream_valid_percent = phase == 0 ? 100 : 85;
+      stream_triggers = phase == 1;
+      stream_trigger_period = 101;
+      stream_since_trigger = 0;
+      trigger_next = 1;
+      acq_cycles(700);
+      stop_in_traffic(phase == 0 ? "stop in traffic, phase 0" : "stop in traffic, phase 7");
+      stream_triggers = 0;
+    end
+  endtask
+
+  // a stop frame while words keep coming: the levels close after a word
+  // that the bench cannot name beforehand, so the model is cut after each
+  // word taken since the strobe fall until its counts match the design's;
+  // at R0 = 2 every aligned word moves the level 0 count by four
+  task automatic stop_in_traffic(string where);
+    envelope_model snapshot;
+    envelope_model candidate;
+    logic [31:0] counts[];
+    logic [15:0] control;
+    realtime fall;
+    int cut;
+    bit match;
+
+    control = live_control;
+    control[8] = 1;
+    push_frame_bits(current_frame(control));
+    push_ring_idle(12);
+    wait_frame_end();
+    fall = ring_fall_time;
+    snapshot = model.copy();
+    recorded_words.delete();
+    recorded_times.delete();
+    record_words = 1;
+    acq_cycles(40);
+    stream_on = 0;
+    wait_samples_sent();
+    acq_cycles(20);
+    record_words = 0;
+    wait_closed();
+    read_block(ADDR_COUNTS, 6, counts);
+    cut = -1;
+    for (int k = 0; k <= recorded_words.size() && cut < 0; k++) begin
+      candidate = snapshot.copy();
+      for (int i = 0; i < k; i++)
+        candidate.push(recorded_words[i].data, recorded_words[i].trig);
+      candidate.stop();
+      match = 1;
+      for (int level = 0; level < LEVELS; level++)
+        if (counts[level] !== 32'(candidate.published(level)))
+          match = 0;
+      if (match) begin
+        cut = k;
+        model = candidate;
+      end
+    end
+    // the stop takes effect within 4 clk_ring cycles of the fall, and acts
+    // on the word taken one clk_acq cycle before
+    if (cut < 0)
+      fail($sformatf("%s: no cut after the strobe fall gives the counts read (level 0 at %0d)", where, counts[0]));
+    else begin
+      if (cut < recorded_words.size() && recorded_times[cut] < fall)
+        fail($sformatf("%s: the stop left out a word taken %0.1f ns before the strobe fall", where, fall - recorded_times[cut]));
+      if (cut > 0 && recorded_times[cut - 1] > fall + 4.0 * ring_period + acq_period)
+        fail($sformatf("%s: the stop took a word taken %0.1f ns after the strobe fall", where, recorded_times[cut - 1] - fall));
+      if (verbose)
+        note($sformatf("%s: the stop took %0d words after the strobe fall, the last taken %0.1f ns after it", where, cut,
+                       cut > 0 ? recorded_times[cut - 1] - fall : 0.0));
+    end
+    compare_with_model(where, 0);
   endtask
 
   // review finding 6, correction and the pass-through
@@ -1553,6 +1761,193 @@ module pkd_tb;
       rst_ring_n = 1;
   endtask
 
+  // status on every clk_rd cycle, with the time that each read was accepted
+  typedef struct {
+    realtime accepted;
+    logic [31:0] status;
+  } status_read_t;
+
+  status_read_t status_reads[$];
+
+  task automatic watch_status(realtime length);
+    int unsigned tags[$];
+    int unsigned tag;
+    status_read_t entry;
+    realtime finish;
+    int cycle;
+    finish = $realtime + length;
+    status_reads.delete();
+    cycle = 0;
+    while ($realtime < finish || tags.size() > 0) begin
+      @(negedge clk_rd);
+      // every other cycle is left to the background reads
+      cycle++;
+      if (!background || cycle % 2 == 0)
+        while ($realtime < finish && u_read.pending() < 3)
+          tags.push_back(u_read.post(ADDR_STATUS, 0));
+      while (tags.size() > 0 && u_read.done(tags[0])) begin
+        tag = tags.pop_front();
+        entry.accepted = u_read.accepted_time(tag);
+        if (u_read.take(tag, entry.status))
+          status_reads.push_back(entry);
+      end
+    end
+  endtask
+
+  // reads accepted after the strobe fall show the old state, then the
+  // restart (none of armed, running and closed), then armed; the old armed bit
+  // may still read until the frame takes effect, 4 clk_ring cycles on
+  task automatic judge_restart_reads(realtime fall, string where, output realtime last_restarting);
+    realtime latest_stale;
+    logic [2:0] state;
+    int phase;
+    int stale;
+
+    phase = 0;
+    stale = 0;
+    latest_stale = 0.0;
+    last_restarting = -1.0;
+    foreach (status_reads[i]) begin
+      if (status_reads[i].accepted <= fall)
+        continue;
+      state = status_reads[i].status[9:7];
+      if (phase == 0 && state == 3'b000)
+        phase = 1;
+      if (phase == 1 && state == 3'b001)
+        phase = 2;
+      case (phase)
+        0: begin
+          if (state == 3'b001) begin
+            stale++;
+            latest_stale = status_reads[i].accepted - fall;
+          end
+        end
+        1: begin
+          if (state != 3'b000)
+            fail($sformatf("%s: status %h read %0.1f ns after the fall, in the restart", where, status_reads[i].status, status_reads[i].accepted - fall));
+          last_restarting = status_reads[i].accepted;
+        end
+        default: begin
+          if (state != 3'b001)
+            fail($sformatf("%s: status %h read %0.1f ns after the fall, once armed again", where, status_reads[i].status, status_reads[i].accepted - fall));
+        end
+      endcase
+    end
+    if (phase != 2)
+      fail($sformatf("%s: the reads never showed the restart and then armed", where));
+    if (verbose)
+      note($sformatf("%s: last read showing the restart accepted %0.1f ns after the fall", where, last_restarting - fall));
+    if (stale > 0)
+      note($sformatf("%s: %0d reads accepted up to %0.1f ns after the strobe fall still read the old armed bit", where, stale, latest_stale));
+    if (latest_stale > 4.0 * ring_period)
+      fail($sformatf("%s: armed read %0.1f ns after the strobe fall, before the restart showed", where, latest_stale));
+  endtask
+
+  task automatic frame_with_restart(logic [279:0] frame, string where);
+    realtime fall;
+    realtime last_restarting;
+    push_frame_bits(frame);
+    push_ring_idle(12);
+    while (ring_queue.size() > 20)
+      @(negedge clk_ring);
+    fall = -1.0;
+    fork
+      watch_status(2000.0);
+      begin
+        wait_frame_end();
+        fall = ring_fall_time;
+        frame_landed(frame, EXPECT_LOAD);
+      end
+    join
+    judge_restart_reads(fall, where, last_restarting);
+  endtask
+
+  // review case 11: one chained frame re-arms the four channels. The armed
+  // bit reads low from the frame until the path is armed again, triggers in
+  // that window are ignored, and the first one after it starts the acquisition.
+  // No channel can show the frame at once, so the bit may still read armed
+  // until the frame takes effect, within 4 clk_ring cycles of the strobe fall.
+  task automatic rearm_in_chain(bit from_armed, string where);
+    logic [279:0] parts[4];
+    logic [15:0] control;
+    logic [31:0] status;
+    realtime fall;
+    realtime last_restarting;
+    bit found;
+
+    control = live_control;
+    control[7] = 1;
+    stream_on = 1;
+    stream_valid_percent = 100;
+    if (from_armed)
+      configure(control, trim_gain, trim_offset);
+    else begin
+      trigger_next = 1;
+      wait_trigger_sent();
+      acq_cycles(100);
+    end
+    for (int i = 0; i < 4; i++)
+      parts[i] = make_frame(control, random_gains(), random_offsets());
+    ring_chain = 1;
+    send_chain(parts[0], parts[1], parts[2], parts[3]);
+    while (ring_queue.size() > 20)
+      @(negedge clk_ring);
+    fall = -1.0;
+    recorded_triggers.delete();
+    fork
+      watch_status(3000.0);
+      begin
+        wait_frame_end();
+        fall = ring_fall_time;
+        frame_landed(parts[1], EXPECT_LOAD);
+      end
+      // triggers on every word once a read has shown the restart
+      begin
+        found = 0;
+        for (int wait_cycles = 0; wait_cycles < 2000 && !found; wait_cycles++) begin
+          @(negedge clk_acq);
+          foreach (status_reads[i])
+            if (fall >= 0.0 && status_reads[i].accepted > fall && status_reads[i].status[9:7] == 3'b000)
+              found = 1;
+        end
+        if (found) begin
+          trigger_all = 1;
+          record_triggers = 1;
+          acq_cycles(4);
+          trigger_all = 0;
+          acq_cycles(2);
+          record_triggers = 0;
+        end
+      end
+    join
+    ring_chain = 0;
+
+    judge_restart_reads(fall, where, last_restarting);
+
+    // each trigger was taken while a later read still showed the restart; a
+    // read shows the state of at most two clk_acq cycles before it was
+    // accepted, and a trigger acts one cycle after it is taken
+    if (recorded_triggers.size() < 3)
+      fail($sformatf("%s: only %0d triggers sent in the restart", where, recorded_triggers.size()));
+    foreach (recorded_triggers[i])
+      if (recorded_triggers[i] > last_restarting - 3.0 * acq_period)
+        fail($sformatf("%s: trigger taken %0.1f ns after the fall is not shown inside the restart", where, recorded_triggers[i] - fall));
+
+    // the first trigger after armed starts the acquisition at its word
+    wait_armed();
+    read_word(ADDR_STATUS, status);
+    if (status[8:7] !== 2'b01 || status[5:0] !== 6'd0 || status[31:24] !== 8'd0)
+      fail($sformatf("%s: status %h after the triggers in the restart", where, status));
+    acq_cycles(7);
+    trigger_next = 1;
+    wait_trigger_sent();
+    acq_cycles(300);
+    stop_acquisition();
+    if (model.entries == 0 || model.table_words[2] != 0)
+      fail($sformatf("%s: bench model did not start at the trigger", where));
+    compare_with_model(where, 0);
+  endtask
+
   task automatic test_ring();
     logic [279:0] b_part;
     logic [279:0] c_part;
@@ -1648,7 +2043,7 @@ module pkd_tb;
     if (!trim_pending) begin
       fail("the design loaded 280 zeros after a reset of the channel before it");
       live_control = '0;
-      begin_restart('0);
+      begin_restart('0, 1);
       wait_armed();
     end else
       cancel_restart();
@@ -1723,6 +2118,12 @@ module pkd_tb;
     if (trim_pending)
       fail("frame right after a ring reset, strobe low at edge 3: not loaded");
     expect_ring_error(0, "frame right after the ring reset");
+
+    // one frame re-arms the chain, from a running and from an armed path
+    wait_ring_idle();
+    configure(16'h0041, random_gains(), random_offsets());
+    rearm_in_chain(0, "re-armed while running");
+    rearm_in_chain(1, "re-armed while armed");
     stream_on = 0;
     wait_ring_idle();
   endtask
@@ -1857,6 +2258,30 @@ module pkd_tb;
     wait_armed();
     short_acquisition(300, "after all resets together");
     background = 0;
+
+    // review case 14: frame F loaded, rst_acq_n alone, then rst_ring_n alone
+    // with its edges at each twelfth of the clk_acq period; the defaults stay
+    // live and no part of F is loaded
+    for (int point = 0; point < 12; point++) begin
+      for (int f = 0; f <= point % 2; f++)
+        configure(16'h0054 + 16'(f), random_gains(), random_offsets());
+      stream_on = 1;
+      stream_valid_percent = 100;
+      acq_cycles(20);
+      reset_pulse(1, 0, 0, 200.0);
+      acq_cycles(10);
+      wait_armed();
+      @(posedge clk_acq);
+      #(acq_period * real'(point) / 12.0 + 0.2);
+      reset_pulse(0, 0, 1, 200.0 + acq_period * real'(point) / 5.0);
+      ring_cycles(10);
+      acq_cycles(100);
+      read_word(ADDR_STATUS, data);
+      if (data[9:7] !== 3'b001)
+        fail($sformatf("ring reset at %0d twelfths of clk_acq after the acquisition reset: status %h", point, data));
+      stream_on = 0;
+      short_acquisition(120, $sformatf("ring reset at %0d twelfths of clk_acq after the acquisition reset", point));
+    end
   endtask
 
   // a reset at a given offset from the design's strobe fall, while a frame
@@ -1907,7 +2332,7 @@ module pkd_tb;
         cancel_restart();
       end else begin
         live_control = {9'h0, control[6:0]};
-        begin_restart(control);
+        begin_restart(control, 1);
       end
     end
     stream_on = 0;
@@ -1952,6 +2377,253 @@ module pkd_tb;
       end
     end
     background = 0;
+  endtask
+
+  // scan shift, scan_clk alone on every tree
+  typedef struct {
+    logic [135:0] pt;
+    logic [127:0] word;
+    bit valid;
+    bit acq_pin;
+    bit rd_pin;
+    bit ring_pin;
+    bit strobe;
+    bit ring_bit;
+    bit request;
+    logic [15:0] address;
+  } scan_step_t;
+
+  localparam real SCAN_PERIOD = 40.0;
+  localparam int SCAN_ACQ = 0;
+  localparam int SCAN_RD = 1;
+  localparam int SCAN_RING = 2;
+
+  scan_step_t scan_steps[$];
+  int scan_words_checked;
+  int scan_reads_checked;
+
+  function automatic bit scan_pin(int edge_index, int domain);
+    if (edge_index < 1 || edge_index >= scan_steps.size())
+      return 0;
+    case (domain)
+      SCAN_ACQ: return scan_steps[edge_index].acq_pin;
+      SCAN_RD: return scan_steps[edge_index].rd_pin;
+      default: return scan_steps[edge_index].ring_pin;
+    endcase
+  endfunction
+
+  // the domain's pin high at every edge from first to last
+  function automatic bit scan_running(int first, int last, int domain);
+    for (int e = first; e <= last; e++)
+      if (!scan_pin(e, domain))
+        return 0;
+    return 1;
+  endfunction
+
+  // every gate is open, so the hold register copies the ring's shift register
+  // and the live trims copy the hold register at every edge; the trims of the
+  // word taken at edge t are all ones once 256 ones have passed into bits 263:8
+  function automatic bit scan_trims_ones(int t);
+    if (!scan_pin(t, SCAN_ACQ) || !scan_running(t - 265, t - 1, SCAN_RING))
+      return 0;
+    for (int e = t - 265; e <= t - 2; e++)
+      if (!scan_steps[e].ring_bit)
+        return 0;
+    return 1;
+  endfunction
+
+  // expected outputs after edge e, with every reset synchronizer passing its pin
+  task automatic scan_check(int e);
+    logic expected;
+    logic [127:0] word;
+    logic [31:0] data;
+    scan_step_t request;
+
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan edge %0d: scan_out %h before the chains are stitched", e, scan_out));
+    if (e >= 2 && pt_out !== scan_steps[e - 1].pt)
+      fail($sformatf("scan edge %0d: pt_out %h, expected %h", e, pt_out, scan_steps[e - 1].pt));
+
+    expected = scan_running(e - 5, e, SCAN_ACQ) && scan_steps[e - 5].valid;
+    if (cor_valid !== expected)
+      fail($sformatf("scan edge %0d: cor_valid %b, expected %b", e, cor_valid, expected));
+    if (expected && scan_trims_ones(e - 5)) begin
+      word = correct_word(scan_steps[e - 5].word, {16{8'hFF}}, {16{8'hFF}});
+      if (cor_data !== word)
+        fail($sformatf("scan edge %0d: cor_data %h, expected %h with the ring's ones as trims", e, cor_data, word));
+      scan_words_checked++;
+    end
+
+    expected = scan_pin(e, SCAN_RING) && scan_steps[e].strobe;
+    if (ring_strobe_out !== expected)
+      fail($sformatf("scan edge %0d: ring_strobe_out %b, expected %b", e, ring_strobe_out, expected));
+    expected = expected && scan_running(e - 280, e - 1, SCAN_RING) && scan_steps[e - 280].ring_bit;
+    if (ring_data_out !== expected)
+      fail($sformatf("scan edge %0d: ring_data_out %b, expected %b", e, ring_data_out, expected));
+
+    expected = scan_pin(e, SCAN_RD);
+    if (rd_req_ready !== expected)
+      fail($sformatf("scan edge %0d: rd_req_ready %b, expected %b", e, rd_req_ready, expected));
+    expected = scan_running(e - 4, e, SCAN_RD) && scan_steps[e - 3].request;
+    if (rd_rsp_valid !== expected)
+      fail($sformatf("scan edge %0d: rd_rsp_valid %b, expected %b", e, rd_rsp_valid, expected));
+    if (expected) begin
+      request = scan_steps[e - 3];
+      data = request.address == ADDR_STATUS ? 32'h0000_0480 : 32'h0;
+      if (rd_rsp_data !== data)
+        fail($sformatf("scan edge %0d: read of %h gave %h, expected %h", e, request.address, rd_rsp_data, data));
+      scan_reads_checked++;
+    end
+  endtask
+
+  // one scan_clk period from its falling edge; the step's inputs and pins
+  // apply to the rising edge in its middle
+  task automatic scan_cycle(scan_step_t step);
+    int e;
+    scan_steps.push_back(step);
+    e = scan_steps.size() - 1;
+    pt_in = step.pt;
+    smp_data = step.word;
+    smp_valid = step.valid;
+    smp_trig = 0;
+    scan_ring_strobe = step.strobe;
+    scan_ring_data = step.ring_bit;
+    scan_req_valid = step.request;
+    scan_req_addr = step.address;
+    rst_acq_n = step.acq_pin;
+    rst_rd_n = step.rd_pin;
+    rst_ring_n = step.ring_pin;
+
+    // a pin asserted in shift clears its domain at once
+    #1.0;
+    if (!step.acq_pin && cor_valid !== 1'b0)
+      fail($sformatf("scan edge %0d: cor_valid %b with rst_acq_n low", e, cor_valid));
+    if (!step.rd_pin && (rd_req_ready !== 1'b0 || rd_rsp_valid !== 1'b0))
+      fail($sformatf("scan edge %0d: read port outputs %b%b with rst_rd_n low", e, rd_req_ready, rd_rsp_valid));
+    if (!step.ring_pin && (ring_strobe_out !== 1'b0 || ring_data_out !== 1'b0))
+      fail($sformatf("scan edge %0d: ring outputs %b%b with rst_ring_n low", e, ring_strobe_out, ring_data_out));
+
+    #(SCAN_PERIOD / 2.0 - 1.0);
+    scan_clk = 1;
+    #(SCAN_PERIOD / 4.0);
+    scan_check(e);
+    #(SCAN_PERIOD / 4.0);
+    scan_clk = 0;
+  endtask
+
+  // with the chains stitched, a flush of ones and then of zeros must pass
+  // every chain; before that, scan_out stays low
+  task automatic scan_flush(int limit, logic fill, output int edges);
+    edges = 0;
+    scan_in = {8{fill}};
+    while (edges < limit && scan_out !== {8{fill}}) begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+      edges++;
+    end
+  endtask
+
+  task automatic test_scan();
+    scan_step_t step;
+    int limit;
+    int edges;
+    bit stitched;
+    logic [15:0] control;
+
+    if (!$value$plusargs("scan_flush=%d", limit))
+      limit = 2048;
+    start_up();
+    control = 16'h0045;
+    configure(control, random_gains(), random_offsets());
+    short_acquisition(200, "before scan shift");
+
+    // stop the functional clocks low, then shift
+    clocks_held = 1;
+    #(3.0 * ring_period);
+    scan_phase = 1;
+    scan_clk = 0;
+    scan_ring_strobe = 0;
+    scan_ring_data = 0;
+    scan_req_valid = 0;
+    scan_req_addr = '0;
+    smp_valid = 0;
+    smp_trig = 0;
+    scan_en = 1;
+
+    // scan_out is low until the chains are stitched, and in a netlist with
+    // chains every flop takes its chain input, so only the flush is judged
+    stitched = 0;
+    for (int i = 0; i < limit && !stitched; i++) begin
+      scan_in = 8'hFF;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+      stitched = scan_out !== 8'h00;
+    end
+    if (stitched) begin
+      scan_flush(limit, 1'b1, edges);
+      if (scan_out !== 8'hFF)
+        fail($sformatf("scan flush of ones: scan_out %h after %0d more edges", scan_out, edges));
+      scan_flush(limit, 1'b0, edges);
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan flush of zeros: scan_out %h after %0d edges", scan_out, edges));
+      else
+        note($sformatf("stitched chains: a flush of zeros passed in %0d edges", edges));
+    end else begin
+      scan_steps.delete();
+      scan_steps.push_back(step);
+      scan_words_checked = 0;
+      scan_reads_checked = 0;
+      for (int e = 1; e <= 480; e++) begin
+        step.pt = rng.word136();
+        step.word = rng.word128();
+        step.valid = 1;
+        step.acq_pin = !(e <= 4 || (e >= 421 && e <= 424));
+        step.rd_pin = !(e <= 4 || (e >= 440 && e <= 443));
+        step.ring_pin = !(e <= 4 || (e >= 460 && e <= 463));
+        step.strobe = e <= 14 || e >= 330;
+        step.ring_bit = e > 100 || rng.below(2) == 1;
+        step.request = 1;
+        if (e >= 60 && e < 80)
+          step.address = ADDR_STATUS;
+        else if (e >= 80 && e < 86)
+          step.address = ADDR_COUNTS + 16'(e - 80);
+        else if (e >= 86 && e < 90)
+          step.address = ADDR_DROPPED;
+        else if (e >= 90 && e < 100)
+          step.address = ADDR_TABLE + 16'(e - 90);
+        else
+          step.address = 16'h1068 + 16'(rng.below(32'hEF98));
+        scan_cycle(step);
+      end
+      if (scan_words_checked < 40 || scan_reads_checked < 400)
+        fail($sformatf("scan shift checked only %0d corrected words and %0d reads", scan_words_checked, scan_reads_checked));
+      note($sformatf("scan shift: %0d corrected words and %0d reads checked", scan_words_checked, scan_reads_checked));
+    end
+
+    // back to functional operation through every reset
+    rst_acq_n = 0;
+    rst_rd_n = 0;
+    rst_ring_n = 0;
+    rst_ring_a_n = 0;
+    rst_ring_b_n = 0;
+    #(SCAN_PERIOD / 2.0);
+    scan_en = 0;
+    scan_phase = 0;
+    scan_in = '0;
+    acq_cycle += 4;
+    clocks_held = 0;
+    #400.0;
+    rst_acq_n = 1;
+    rst_rd_n = 1;
+    rst_ring_n = 1;
+    rst_ring_a_n = 1;
+    rst_ring_b_n = 1;
+    wait_armed();
+    short_acquisition(200, "after scan shift");
   endtask
 
   // control outputs are never unknown after reset
@@ -2015,6 +2687,8 @@ module pkd_tb;
     scan_clk = 0;
     scan_en = 0;
     scan_in = '0;
+    clocks_held = 0;
+    scan_phase = 0;
     smp_valid = 0;
     smp_trig = 0;
     smp_data = '0;
@@ -2025,6 +2699,9 @@ module pkd_tb;
     stream_trigger_period = 0;
     stream_since_trigger = 0;
     trigger_next = 0;
+    trigger_all = 0;
+    record_triggers = 0;
+    record_words = 0;
     stream_saturating = 0;
     background = 0;
     background_counts = 0;
@@ -2061,6 +2738,7 @@ module pkd_tb;
       "resets": test_resets();
       "sweep": test_sweep();
       "xcheck": test_xcheck();
+      "scan": test_scan();
       default: fail($sformatf("no test named %s", test));
     endcase
 

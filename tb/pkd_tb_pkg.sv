@@ -13,6 +13,7 @@ package pkd_tb_pkg;
   localparam int STATE_ARMED = 0;
   localparam int STATE_RUNNING = 1;
   localparam int STATE_CLOSED = 2;
+  localparam int STATE_RESTARTING = 3;
 
   localparam logic [127:0] UNITY_GAINS = {16{8'd128}};
   localparam logic [127:0] ZERO_OFFSETS = '0;
@@ -238,6 +239,29 @@ package pkd_tb_pkg;
       table_words[3*entries + 1] = word1;
       table_words[3*entries + 2] = trigger_word[31:0];
       entries++;
+    endfunction
+
+    function envelope_model copy();
+      envelope_model twin;
+      twin = new(ratio_code, phase, segmented);
+      twin.state = state;
+      twin.count = count;
+      twin.pair_fill = pair_fill;
+      twin.pair_min = pair_min;
+      twin.pair_max = pair_max;
+      twin.half_full = half_full;
+      twin.half_pair = half_pair;
+      twin.image = image;
+      twin.image_index = image_index;
+      twin.image_valid = image_valid;
+      twin.table_words = table_words;
+      twin.entries = entries;
+      twin.ignored = ignored;
+      twin.table_full = table_full;
+      twin.words = words;
+      twin.last_trigger = last_trigger;
+      twin.previous = previous;
+      return twin;
     endfunction
 
     function void count_ignored();

@@ -28,6 +28,7 @@ module pkd_tb_read_port (
   bit lost[int unsigned];
   bit background[int unsigned];
   int accept_edge[int unsigned];
+  realtime accept_time[int unsigned];
   int unsigned finished[$];
 
   // cycle counting and reset edges
@@ -95,6 +96,8 @@ module pkd_tb_read_port (
     background.delete(tag);
     if (accept_edge.exists(tag))
       accept_edge.delete(tag);
+    if (accept_time.exists(tag))
+      accept_time.delete(tag);
     return !was_lost;
   endfunction
 
@@ -107,6 +110,10 @@ module pkd_tb_read_port (
 
   function automatic int accepted_at(int unsigned tag);
     return accept_edge.exists(tag) ? accept_edge[tag] : -1;
+  endfunction
+
+  function automatic realtime accepted_time(int unsigned tag);
+    return accept_time.exists(tag) ? accept_time[tag] : -1.0;
   endfunction
 
   // requests not yet accepted are given up
@@ -163,6 +170,7 @@ module pkd_tb_read_port (
       flight_tag.push_back(drive_tag);
       flight_edge.push_back(cycle);
       accept_edge[drive_tag] = edges_since_release;
+      accept_time[drive_tag] = $realtime;
       driving = 0;
     end
   end
