@@ -12,8 +12,10 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# the sky130hd platform's technology and cell views, which the sign-off reads too, so that both
+# count antenna ratios from the same pin areas
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF := $(BUILD_DIR)/views/$(SRAM).lef
 SRAM_LIB := $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
@@ -69,13 +71,13 @@ cts-trial: place
 $(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.py
 	python3 flow/sram_views.py $(BUILD_DIR)/views
 
-$(NETLIST): $$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF),$(SYNTH_VERSION) $(RTL_FILES))
+$(NETLIST): $$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(CELL_LEF),$(SYNTH_VERSION) $(RTL_FILES))
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
 	$(SYNTH) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|area|registers) ' $(LOG_DIR)/synth.log
 
-$(BUILD_DIR)/1_floorplan.odb: $$(call stamp,$(NETLIST) $$(call stage_inputs,floorplan),$(PNR_VERSION))
+$(BUILD_DIR)/1_floorplan.odb: $$(call stamp,$(NETLIST) $$(call stage_inputs,floorplan) $(TECH_LEF) $(CELL_LEF),$(PNR_VERSION))
 	$(PNR) flow/floorplan.tcl > $(LOG_DIR)/1_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/1_floorplan.log; exit 1; }
 
 $(BUILD_DIR)/10_cts_trial.odb: $$(call stamp,$(BUILD_DIR)/9_place_detail.odb $$(call stage_inputs,cts_trial) $(LIB_TYPICAL) $(LIB_FAST),$(PNR_VERSION))
@@ -113,14 +115,20 @@ $(BUILD_DIR)/$(1)_ss.spef $(BUILD_DIR)/$(1)_tt.spef $(BUILD_DIR)/$(1)_ff.spef &:
 	done
 endef
 $(eval $(call extraction,15_fill))
-$(eval $(call extraction,16_eco))
+$(eval $(call extraction,16_eco_func))
+$(eval $(call extraction,17_eco_shift))
 
-# hold repair on the routed database with its extracted parasitics
-$(BUILD_DIR)/16_eco.odb: $$(call stamp,$(BUILD_DIR)/15_fill.odb $(BUILD_DIR)/15_fill_ss.spef $(BUILD_DIR)/15_fill_tt.spef $(BUILD_DIR)/15_fill_ff.spef $$(call stage_inputs,eco) $(CORNER_LIBS),$(PNR_VERSION))
-	$(PNR) flow/eco.tcl > $(LOG_DIR)/16_eco.log 2>&1 || { tail -20 $(LOG_DIR)/16_eco.log; exit 1; }
+# hold repair on the routed database with its extracted parasitics, one mode a stage
+define eco_stage
+$(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1)_ss.spef $(BUILD_DIR)/$(1)_tt.spef $(BUILD_DIR)/$(1)_ff.spef $$$$(call stage_inputs,eco) $(CORNER_LIBS) $(SDC_SHIFT),$(PNR_VERSION) $(3))
+	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) $$(PNR) flow/eco.tcl > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
+endef
+$(eval $(call eco_stage,15_fill,16_eco_func,func))
+$(eval $(call eco_stage,16_eco_func,17_eco_shift,shift))
 
 ROUTE_STAGES := 11_hold 12_hold_shift 13_route_global 14_route_detail 15_fill
-FINAL := $(BUILD_DIR)/16_eco
+FINAL_STAGE := 17_eco_shift
+FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 GDS := $(BUILD_DIR)/$(DESIGN_TOP).gds
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
@@ -128,9 +136,8 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 .PHONY: route gds
 route: cts
 	@$(call run_stages,$(ROUTE_STAGES))
-	@$(MAKE) --no-print-directory $(BUILD_DIR)/15_fill_ss.spef
-	@$(MAKE) --no-print-directory $(FINAL).odb
-	@$(MAKE) --no-print-directory $(FINAL)_ss.spef
+	@for target in 15_fill_ss.spef 16_eco_func.odb 16_eco_func_ss.spef 17_eco_shift.odb 17_eco_shift_ss.spef; do \
+		$(MAKE) --no-print-directory $(BUILD_DIR)/$$target || exit 1; done
 
 # hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists and the SDC of each mode
 HANDOFF := $(BUILD_DIR)/handoff
@@ -138,7 +145,7 @@ HANDOFF := $(BUILD_DIR)/handoff
 views: gds
 	@mkdir -p $(HANDOFF)
 	@for corner in ss tt ff; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+		VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(GDS) $(FINAL).v $(FINAL)_power.v $(FINAL)_ss.spef $(FINAL)_tt.spef $(FINAL)_ff.spef $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
@@ -160,9 +167,13 @@ check-floorplan:
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow $(if $(findstring 9_place_detail,$(PLACED_DEF)),--legal)
 
 # the floorplan check must reject a hand-written layout that breaks its rules
+# a crash of the check is no pass: it must end with its verdict
 check-floorplan-bad-case: $(SRAM_LEF)
+	@mkdir -p $(REPORT_DIR)
 	! python3 flow/check_floorplan.py --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow --legal
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow --legal > $(REPORT_DIR)/floorplan_bad_case.txt 2>&1
+	@grep -q '^FLOORPLAN FAIL' $(REPORT_DIR)/floorplan_bad_case.txt
+	@echo "floorplan bad case: $$(tail -n 1 $(REPORT_DIR)/floorplan_bad_case.txt), as it must"
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -176,7 +187,7 @@ include tb/bench.mk
 include tools/sim.mk
 
 # checks of every landing: the README's test command
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,mutants,coverage
 .PHONY: ci
 ci:
 	signoff run signoff/pkd.toml --only $(SIGNOFF_CI) --out build/signoff-ci
@@ -199,7 +210,7 @@ signoff:
 	@$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/pkd.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_STAGE=16_eco CHECK_SPEF=$(BUILD_DIR)/16_eco_%.spef || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=$(FINAL_STAGE) CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE)_%.spef || status=1; \
 	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
 	exit $$status

@@ -1,12 +1,15 @@
 source flow/load.tcl
 
-# Hold at ss, tt and ff on extracted parasitics of the routed database. Cells that the repair adds,
+# Hold at ss, tt and ff on extracted parasitics of the routed database, in one mode a session:
+# functional mode on the filled database, then shift on the result. Cells that the repair adds,
 # resizes or moves lose their nets' wires, and only those nets are routed again.
-load_corners 15_fill $::env(SDC_FUNC)
+set previous $::env(ECO_FROM)
+set stage $::env(ECO_STAGE)
+load_corners $previous [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $::env(ECO_MODE)]
 foreach corner {ss tt ff} {
-    read_spef -corner $corner $::env(BUILD_DIR)/15_fill_$corner.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/${previous}_$corner.spef
 }
-report_corners 16_eco_before
+report_corners ${stage}_before
 set_cell_padding
 
 set block [ord::get_db_block]
@@ -39,15 +42,15 @@ foreach inst [$block getInsts] {
 puts "nets routed again: $changed"
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(REPORT_DIR)/16_eco_drc.rpt
-check_antennas -report_file $::env(REPORT_DIR)/16_eco_antenna.txt
+    -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt
+check_antennas -report_file $::env(REPORT_DIR)/${stage}_antenna.txt
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
 
 # the database and DEF are written before any extraction, which would drop the router's patches
-save_stage 16_eco
-write_verilog $::env(BUILD_DIR)/16_eco.v
-write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(BUILD_DIR)/16_eco_power.v
-report_design_area > $::env(REPORT_DIR)/16_eco_area.txt
+save_stage $stage
+write_verilog $::env(BUILD_DIR)/$stage.v
+write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(BUILD_DIR)/${stage}_power.v
+report_design_area > $::env(REPORT_DIR)/${stage}_area.txt

@@ -70,6 +70,10 @@ fence west_inputs [list [$core xMin] $band_low $west_end $band_high] $inputs
 fence east_outputs [list $last_bank_x $band_low $east_end $band_high] $outputs
 puts "fenced: [llength $inputs] input and [llength $outputs] output registers"
 
+# A fence that held the segment table between the middle of the core and the last bank, so that
+# the clk_acq trunk would not run past the output registers, left 4,141 nets to cross the band's
+# edges at global route, and the route failed; the table stays free.
+
 # Write queues were also tried in strips along their banks' write-port edges, as wide as the
 # banks. That took the enqueue wires of all six level streams to every strip and left 4,805
 # overflowed edges at global route, against 93 without those fences, so the queues stay free.

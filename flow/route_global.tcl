@@ -18,7 +18,8 @@ report_corners 13_route_global_first
 # repairs on global-route parasitics, with the routes of changed nets redone
 global_route -start_incremental
 repair_design_with_scan_enable 0
-repair_timing -setup -setup_margin 0.05
+# no buffer is taken out, since those of shift-mode hold repair look idle in functional mode
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/13_route_global_incremental.rpt

@@ -8,14 +8,14 @@ set output $::env(VIEW_DIR)
 
 read_liberty $library
 read_liberty $::env(SRAM_LIB)
-read_db $::env(BUILD_DIR)/16_eco.odb
+read_db $::env(BUILD_DIR)/$::env(VIEW_STAGE).odb
 
 # the port drivers are the chip's, so the timing model leaves them out
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC_FUNC)
 
-read_spef $::env(BUILD_DIR)/16_eco_$corner.spef
+read_spef $::env(BUILD_DIR)/$::env(VIEW_STAGE)_$corner.spef
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $output/$::env(DESIGN_TOP)_$corner.lib
 
 report_checks -path_delay min_max -group_path_count 5 -format end > $output/$::env(DESIGN_TOP)_$corner.timing.txt
