@@ -26,8 +26,10 @@ the specification and the test or run that covers it, with its outcome.
        emissions staggered by level, a dropped word counted and retired as if
        written. The model sets the minimum length at which depth 4 never
        overflows.
-     - Model occupancy table. Bench: triggers at the minimum spacing at
-       R0 = 2, closer triggers. Router unit bench: forced overflow.
+     - Model occupancy table. Bench ``+test=triggers``: 40 triggers at the
+       minimum spacing at R0 = 2 with no word lost, then a trigger on every
+       word, every second ignored and counted. Router unit bench: a forced
+       overflow whose pointer moves on. Passed.
    * - 2
      - A restart cleared the Gray counts in one step while ``clk_rd`` ran
        (level 1 at 683 words changes nine bits), so a read could see 703
@@ -35,38 +37,47 @@ the specification and the test or run that covers it, with its outcome.
      - high
      - Four-phase clear handshake: ``clk_rd`` holds its copies at zero before
        the clear and releases them after it.
-     - Bench: counts read on every ``clk_rd`` cycle across a restart.
+     - Bench ``+test=restart``: counts read on every ``clk_rd`` cycle across
+       restarts, never above what was written. ``+test=sweep +sweep=clear``:
+       each reset in each part of the handshake. Passed. Zero-delay RTL cannot
+       show a count read in mid-change, so that half rests on the crossing
+       check.
    * - 3
      - The 33rd trigger rewrote entry 0 while it could be read.
      - high
      - At most 32 segments an acquisition. Later triggers are counted and set
        the table-full flag.
-     - Bench: 40 triggers with continuous table reads.
+     - Bench ``+test=triggers``: 40 triggers with table reads throughout,
+       32 entries, the table-full flag and 8 ignored. Passed.
    * - 4
      - A 12-bit word count in the table wrapped every 54.6 us.
      - medium
      - Three words an entry with a 32-bit acquisition word count.
-     - Bench and model case: triggers more than 4,096 words apart.
+     - Bench ``+test=triggers`` and model case ``long_segment``: triggers
+       5,000 words apart. Passed.
    * - 5
      - Chained channels loaded a frame up to 150 ns apart and restarted on
        different words.
      - medium
      - A new setting stops, clears and arms the path, and the acquisition
        starts at the next trigger, which every channel sees in one word.
-     - Bench: a frame in mid-acquisition, then a trigger.
+     - Bench ``+test=triggers``: a frame in mid-acquisition, then a trigger
+       that starts the first segment at its word. Passed.
    * - 6
      - The offset was added two stages after the multiply, so one word could
        take the old gain with the new offset.
      - medium
      - The trims travel with the word through the correction.
-     - Bench: trims changed in mid-traffic.
+     - Bench ``+test=trims``: six trim changes in mid-traffic, every word
+       all old or all new. Passed.
    * - 7
      - A ``clk_acq`` reset alone reloaded the last frame or not, depending on
        the number of frames sent.
      - high
      - After ``rst_acq_n`` the configuration is the default. The acknowledge
        side takes the synchronized request as seen without loading.
-     - Bench: ``rst_acq_n`` after one and after two frames.
+     - Bench ``+test=resets``: ``rst_acq_n`` after one and after two frames,
+       the defaults in the first corrected word after it. Passed.
    * - 8
      - A ``clk_ring`` reset in mid-frame loaded a torn configuration here and
        in the next channel.
@@ -74,8 +85,8 @@ the specification and the test or run that covers it, with its outcome.
      - The strobe is ignored after reset until seen low, and a frame loads
        only with full length and a matching CRC-8 check field. Otherwise the
        error flag sets.
-     - Bench: reset in mid-frame, short frame, bad check field, four chained
-       channels.
+     - Bench ``+test=ring``: reset in mid-frame, short frame, bad check
+       field, four chained channels. Passed.
    * - 9
      - ``clk_acq`` insertion delay reached 3.5 to 4.1 ns to sinks 3 mm east.
      - high
@@ -97,21 +108,28 @@ the specification and the test or run that covers it, with its outcome.
      - medium
      - Integration rule: the top withholds ``smp_trig`` from the re-arming
        frame or ``rst_acq_n`` until all four channels read armed.
-     - Interface document and integration notes. Bench: the armed bit reads
-       low during a restart and high after it.
+     - Interface document and integration notes. Bench ``+test=ring``: a
+       re-arming frame through four chained channels, status read throughout,
+       triggers during the restart ignored, the next one starting entry 0.
+       Passed. It also showed that a channel armed before the frame reads
+       armed for up to 81 ns after its strobe falls, so the rule now starts
+       the wait 300 ns after the last channel's strobe falls.
    * - 12
      - The last segment is never closed, so its coarse levels and a partial
        level 0 group are never written or published.
      - medium
      - A stop bit in the frame closes every level and publishes every count,
        with level 0 padded to its group of four.
-     - Model cases with a stop. Bench: a stop after a segmented acquisition.
+     - Model cases with a stop. Bench ``+test=triggers``: R0 = 16, 32
+       segments of 64 words and a stop, every level's count checked against
+       hand-worked figures (1024, 256, 64, 32, 32, 32). Passed.
    * - 13
      - A second acquisition with unchanged settings could not be started
        without a reset or a deliberately wrong frame.
      - medium
      - An arm bit in the frame restarts the path with unchanged settings.
-     - Bench: a frame with the arm bit and the same settings.
+     - Bench ``+test=restart``: the arm bit with the same settings while
+       running, when closed, segmented and unsegmented. Passed.
    * - 14
      - After ``rst_acq_n`` alone, ``rst_ring_n`` alone cleared the request
        synchronizer and its seen copy at different times in running
@@ -120,8 +138,9 @@ the specification and the test or run that covers it, with its outcome.
      - Foreign resets clear the receiving half synchronously, through a
        synchronizer, and the request passes two further stages so that the
        clear acts first.
-     - Bench: ``rst_acq_n`` and then ``rst_ring_n``, live configuration
-       checked to stay the default.
+     - Bench ``+test=resets``: ``rst_acq_n`` and then ``rst_ring_n`` at 12
+       points of the ``clk_acq`` period, the defaults kept on every word.
+       Passed, and seen to fail with the synchronizer cleared directly.
    * - 15
      - With counts as wide as the regions, a long acquisition read as an
        empty one, or as a short one.
@@ -129,4 +148,7 @@ the specification and the test or run that covers it, with its outcome.
      - Each level publishes a 32-bit word count whose low bits give the
        region position, with a sticky wrap flag. The interface document
        defines the valid words from it.
-     - Model case and bench: an acquisition that wraps levels 0 and 1.
+     - Model case ``wrap`` and bench ``+test=restart``: 3,000 words at
+       R0 = 2, levels 0 to 2 past their regions, every covered word read
+       back. Passed. The wrap of the 32-bit count itself is out of reach of a
+       bench run.

@@ -281,8 +281,15 @@ Floorplan
 Utilization is standard-cell and macro area over the core area. With about
 0.42 mm\ :sup:`2` of cells and 8 x 683.1 x 416.54 um = 2.276 mm\ :sup:`2` of
 macros, 46% gives a core of 5.86 mm\ :sup:`2`, which is 3,062 um by 1,914 um
-at 1.6:1. The outline is recomputed from the synthesized netlist and fixed at
-RTL freeze.
+at 1.6:1.
+
+The RTL is frozen at commit 493f33d. Its netlist has 391,674 um\ :sup:`2` of
+cells and 2,276,308 um\ :sup:`2` of banks, and 46% of that at 1.6:1 gives a
+core of 6,622 sites by 700 rows, 3,046.12 um by 1,904.00 um
+(5.800 mm\ :sup:`2`). With margins of 22 sites and 4 rows the die is
+3,066.36 um by 1,925.76 um (5.905 mm\ :sup:`2`). The floorplan script holds
+that outline. A later RTL change needs a reason from a report, a review or a
+failing test, and its record in the runs.
 
 The banks stand in two rows of four, flush with the west edge of the core.
 Four macros and three 60 um channels take 2,912 um of the width. The north
@@ -319,7 +326,12 @@ Data flows west to east along the band. The corrected-sample and pass-through
 output registers stand level with the last write port, about 2.3 mm from the
 west edge, and drive the east pins through buffers. Soft placement
 blockages keep logic out of the channels between macros, so that the south
-capture's word and the macro pins have room to route. Signals route on met1 to
+capture's word and the macro pins have room to route. The strips name where
+their logic belongs, but only the port registers are fenced. Fences on the
+readout in the north strip, on the south capture in the south strip, on the
+queues at their write ports and on the segment table were each tried and
+made routing or ``clk_rd`` timing worse (run 4 and run 5), so the placer
+keeps the rest by its connections. Signals route on met1 to
 met4. Pins are placed by script in bus order along their edges.
 
 Port budgets

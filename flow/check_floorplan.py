@@ -8,6 +8,8 @@ from pathlib import Path
 UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
+# core of the frozen netlist at 46%: 3,046.12 by 1,904.00 um
+FROZEN_OUTLINE = (6622, 700)
 HALO = 15.0
 CHANNEL = 60.0
 CHAINS = 8
@@ -33,7 +35,7 @@ class Lef:
         for path in paths:
             text = Path(path).read_text()
             for name, body in re.findall(r"^MACRO (\S+)(.*?)^END\s+\1", text, re.S | re.M):
-                size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+                size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
                 self.size[name] = (float(size.group(1)), float(size.group(2)))
                 if re.search(r"CLASS BLOCK", body):
                     self.block.add(name)
@@ -254,10 +256,10 @@ def check_settings(check, flow):
     layers = [m for text in scripts.values() for m in re.findall(r"set_routing_layers\s+-signal\s+(\S+)", text)]
     check.expect(layers and all(layer == SIGNAL_LAYERS for layer in layers), f"signal layers in the flow are {layers}, not {SIGNAL_LAYERS}")
     setting = lambda script, pattern: re.search(pattern, scripts.get(script, ""))
-    utilization = setting("floorplan.tcl", r"set utilization ([\d.]+)")
-    check.expect(utilization and abs(100 * float(utilization.group(1)) - UTILIZATION) < 1e-6, "floorplan.tcl does not aim at 46%")
-    aspect = setting("floorplan.tcl", r"set aspect ([\d.]+)")
-    check.expect(aspect and float(aspect.group(1)) == ASPECT, "floorplan.tcl does not set an aspect of 1.6")
+    sites = setting("floorplan.tcl", r"set sites (\d+)")
+    rows = setting("floorplan.tcl", r"set rows (\d+)")
+    check.expect(sites and rows and (int(sites.group(1)), int(rows.group(1))) == FROZEN_OUTLINE,
+                 f"floorplan.tcl does not fix the frozen outline of {FROZEN_OUTLINE[0]} sites by {FROZEN_OUTLINE[1]} rows")
     halo = setting("taps.tcl", r"-halo_width_x ([\d.]+) -halo_width_y ([\d.]+)")
     check.expect(halo and float(halo.group(1)) == HALO and float(halo.group(2)) == HALO, "taps.tcl does not keep 15 um halos")
     chains = setting("scan_stitch.tcl", r"set chain_count (\d+)")

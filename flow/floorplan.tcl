@@ -24,14 +24,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline at 46% utilization, 1.6:1, long axis west to east
-set utilization 0.46
-set aspect 1.6
+# The outline is fixed at RTL freeze: 46% utilization of the frozen netlist (391,674 um2 of cells
+# and 2,276,308 um2 of banks), 1.6:1 with the long axis west to east, in whole sites and rows.
 set site_width 0.46
 set row_height 2.72
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
-set rows [expr {round($core_height / $row_height)}]
-set sites [expr {round($core_height * $aspect / $site_width)}]
+set sites 6622
+set rows 700
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
