@@ -307,7 +307,12 @@ set tree_nets [list [$root(clk_ring) getName]]
 foreach tap [concat $taps(clk_acq) $taps(clk_rd)] {
     lappend tree_nets [[tap_net $tap] getName]
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+
+# Every sink of these trees is a leaf driver one stage above its registers, so the builder's
+# balancing against the time behind its sinks is switched off. With it, one table tap got six levels
+# where the others had three, 0.45 ns later, and the pads then brought every clk_acq tap to it; the
+# clk_rd register tree came out 0.5 ns later too.
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 -no_insertion_delay \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 global_connect
 detailed_placement
@@ -404,29 +409,44 @@ foreach net [$block getNets] {
 }
 
 # Pads of about 0.2 ns each go right after the first buffer, which then drives one pad alone and
-# becomes a clkbuf_4, 2 fF on the trunk in place of 7.5. Last, the cell that drives one pad alone,
-# the last pad of a chain or else the first buffer, is sized for the remainder.
+# becomes a clkbuf_4, 2 fF on the trunk in place of 7.5. Every clk_acq tree gets its first pad before
+# the match, because the trunk can't take a clkbuf_16 at each tap: with about 30 of them on the east
+# half its edges reached 0.62 ns at ss on extracted wires, over the 0.5 ns limit. Last, the cell that
+# drives one pad alone, the last pad of a chain or else the first buffer, is sized for the remainder;
+# a first buffer on the trunk stays at clkbuf_4 or below.
+proc add_pad {tap step} {
+    set name [$tap getName]
+    set pad [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[tap_net $tap] getName] \
+        -buffer_name ${name}_pad$step -net_name ${name}_pad$step \
+        -location [lmap value [$tap getLocation] { expr {$value / double($::dbu)} }]]
+    set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+    place_cell $pad {*}[$tap getLocation]
+    [[$pad findITerm X] getNet] setSigType CLOCK
+    dict lappend ::chain $name $pad
+    $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    incr ::pads
+}
+
 set pads 0
 foreach clock {clk_acq clk_rd} {
+    set chain {}
+    if {$clock eq "clk_acq"} {
+        foreach tap $taps($clock) {
+            add_pad $tap 0
+        }
+        estimate_parasitics -placement
+    }
     set means [tree_means $taps($clock)]
     set target [tcl::mathfunc::max {*}[dict values $means]]
     puts "$clock tap trees: [lmap {name mean} $means { format %.3f $mean }]"
-    set chain {}
     foreach tap $taps($clock) {
         set name [$tap getName]
         set mean [dict get $means $name]
-        for {set step 0} {$step < 8 && $target - $mean > 0.15} {incr step} {
-            set pad [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[tap_net $tap] getName] \
-                -buffer_name ${name}_pad$step -net_name ${name}_pad$step \
-                -location [lmap value [$tap getLocation] { expr {$value / double($dbu)} }]]
-            set pad [$block findInst [get_full_name $pad]]
-            place_cell $pad {*}[$tap getLocation]
-            [[$pad findITerm X] getNet] setSigType CLOCK
-            dict lappend chain $name $pad
-            $tap swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+        for {set step [expr {[dict exists $chain $name] ? [llength [dict get $chain $name]] : 0}]} \
+            {$step < 8 && $target - $mean > 0.15} {incr step} {
+            add_pad $tap $step
             estimate_parasitics -placement
             set mean [expr {[mean_arrival $sinks($name)] + [dict get $routed $name]}]
-            incr pads
         }
     }
 
@@ -436,8 +456,9 @@ foreach clock {clk_acq clk_rd} {
         if {![dict exists $chain $name]} continue
         set cells [dict get $chain $name]
         set cell [expr {[llength $cells] > 1 ? [lindex $cells end] : $tap}]
+        set sizes [expr {$cell eq $tap && $clock eq "clk_acq" ? {4 2 1} : {16 8 4 2 1}}]
         set best [list [expr {abs($target - [dict get $means $name])}] [[$cell getMaster] getName]]
-        foreach size {16 8 4 2 1} {
+        foreach size $sizes {
             $cell swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
             set miss [expr {abs($target - [mean_arrival $sinks($name)] - [dict get $routed $name])}]
             if {$miss < [lindex $best 0]} {
@@ -451,6 +472,187 @@ foreach clock {clk_acq clk_rd} {
 puts "tap pads: $pads"
 global_connect
 detailed_placement
+
+# scan_clk feed
+# In shift mode scan_clk enters every tree at its root mux, and the registers of all three
+# domains are then judged against one mean arrival. The feed that placement left (an input
+# buffer and repair's inverters) is replaced by one branch per mux, and the branches are matched
+# on the shift-mode arrival at the registers below each mux, not at the mux inputs, because the
+# trees below the muxes differ too.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_inputs {}
+set old_cells {}
+set nets [list $scan_net]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *__mux2* $master] && [[$term getMTerm] getName] eq "A1"} {
+                lappend scan_inputs $term
+            } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+                lappend old_cells $inst
+                lappend next [[output_term $inst] getNet]
+            } else {
+                error "scan_clk reaches [$inst getName] ($master) before a tree root"
+            }
+        }
+    }
+    set nets $next
+}
+foreach clock {clk_acq clk_rd clk_ring} {
+    set found [lsearch -all -exact -inline [lmap term $scan_inputs { $term getInst }] $mux($clock)]
+    if {[llength $found] != 1} {
+        error "scan_clk reaches the $clock root mux [llength $found] times"
+    }
+}
+foreach term $scan_inputs {
+    $term disconnect
+}
+foreach inst $old_cells {
+    set net [[output_term $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "scan_clk feed cells removed: [llength $old_cells]"
+
+proc feed_buffer {name master net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    place_cell $inst $x $y
+    [$inst findITerm A] connect $net
+    set output [new_clock_net $name]
+    [$inst findITerm X] connect $output
+    lappend ::feed_nets $output
+    return $inst
+}
+
+# a repeater that falls on a macro or its halo goes to the nearer side of it
+proc clear_of_blockages {x y} {
+    set margin [expr {round(10 * $::dbu)}]
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $margin : [$box yMax] + $margin}]
+        }
+    }
+    list $x $y
+}
+
+# Each branch runs along the north edge and then down the west edge, with a clkbuf_16 at least
+# every 750 um. The acq branch passes bank 0 in the gap west of the core, where no cell can
+# stand, so its repeater lands just below the bank.
+$scan_net setSigType CLOCK
+set feed_nets [list $scan_net]
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set feed_x [$pin_box xMin]
+set feed_y [expr {[$core yMax] - round(10 * $dbu)}]
+set feed_root [feed_buffer scan_clk_feed sky130_fd_sc_hd__clkbuf_8 $scan_net $feed_x $feed_y]
+set feed_root_net [[$feed_root findITerm X] getNet]
+set long_nets {}
+foreach term $scan_inputs {
+    set clock [lindex [lmap c {clk_acq clk_rd clk_ring} { expr {$mux($c) eq [$term getInst] ? $c : [continue]} }] 0]
+    lassign [$term getAvgXY] found end_x end_y
+    set across [expr {abs($end_x - $feed_x)}]
+    set length [expr {$across + abs($end_y - $feed_y)}]
+    set count [expr {max(1, int(ceil($length / (750.0 * $dbu))))}]
+    set head($clock) [feed_buffer scan_clk_feed_$clock sky130_fd_sc_hd__clkbuf_16 $feed_root_net $feed_x $feed_y]
+    set net [[$head($clock) findITerm X] getNet]
+    set segments [list $net]
+    for {set index 1} {$index < $count} {incr index} {
+        set distance [expr {$length * $index / $count}]
+        if {$distance <= $across} {
+            set x [expr {round($feed_x + ($end_x > $feed_x ? 1 : -1) * $distance)}]
+            set y $feed_y
+        } else {
+            set x [expr {round($end_x)}]
+            set y [expr {round($feed_y + ($end_y > $feed_y ? 1 : -1) * ($distance - $across))}]
+        }
+        set repeater [feed_buffer scan_clk_feed_${clock}_$index sky130_fd_sc_hd__clkbuf_16 $net {*}[clear_of_blockages $x $y]]
+        set net [[$repeater findITerm X] getNet]
+        lappend segments $net
+    }
+    $term connect $net
+    if {$length > 300 * $dbu} {
+        lappend long_nets {*}$segments
+    }
+    puts "scan_clk feed to $clock: [format %.0f [expr {$length / $dbu}]] um, $count segments"
+}
+foreach net $long_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+global_connect
+detailed_placement
+
+# Shift-mode arrivals, matched like the tap trees above on the placement estimate plus the
+# difference that one global route shows for each domain.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SHIFT)
+foreach clock {clk_acq clk_rd clk_ring} {
+    set domain_sinks($clock) [tree_sinks $root($clock)]
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set feed_routed {}
+foreach clock {clk_acq clk_rd clk_ring} {
+    dict set feed_routed $clock [mean_arrival $domain_sinks($clock)]
+}
+estimate_parasitics -placement
+foreach clock {clk_acq clk_rd clk_ring} {
+    dict set feed_routed $clock [expr {[dict get $feed_routed $clock] - [mean_arrival $domain_sinks($clock)]}]
+}
+foreach net [$block getNets] {
+    $net clearGuides
+}
+
+proc shift_means {} {
+    foreach clock {clk_acq clk_rd clk_ring} {
+        dict set means $clock [expr {[mean_arrival $::domain_sinks($clock)] + [dict get $::feed_routed $clock]}]
+    }
+    return $means
+}
+
+# pads go between the feed root and the branch head, and the last one is then sized for the rest
+set means [shift_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts "scan_clk arrival by domain: [lmap {clock mean} $means { format %.3f $mean }]"
+set feed_pads 0
+foreach clock {clk_acq clk_rd clk_ring} {
+    set mean [dict get $means $clock]
+    set last ""
+    for {set step 0} {$step < 10 && $target - $mean > 0.15} {incr step} {
+        set input [$head($clock) findITerm A]
+        set net [$input getNet]
+        $input disconnect
+        set last [feed_buffer scan_clk_feed_${clock}_pad$step sky130_fd_sc_hd__clkbuf_16 $net $feed_x $feed_y]
+        $input connect [[$last findITerm X] getNet]
+        estimate_parasitics -placement
+        set mean [dict get [shift_means] $clock]
+        incr feed_pads
+    }
+    if {$last eq ""} continue
+    set best {}
+    foreach size {16 8 4 2 1} {
+        $last swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+        set miss [expr {abs($target - [dict get [shift_means] $clock])}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss sky130_fd_sc_hd__clkbuf_$size]
+        }
+    }
+    $last swapMaster [$db findMaster [lindex $best 1]]
+}
+puts "scan_clk feed pads: $feed_pads"
+puts "scan_clk arrival by domain matched: [lmap {clock mean} [shift_means] { format %.3f $mean }]"
+global_connect
+detailed_placement
+
+# The feed is a clock only in shift mode, so repair in functional mode would buffer and size it
+# like data. Its nets are kept as built, and its cells with every other clock cell below.
+foreach net $feed_nets {
+    set_dont_touch [$net getName]
+}
+delete_clock [get_clocks scan_clk]
 
 # Repair sizes every cell that it may, clock gates included, which would undo the match of the
 # trees; every cell that drives a clock net is kept as built, in this stage and the later ones.
@@ -548,3 +750,43 @@ foreach clock {clk_acq clk_rd clk_ring} {
 }
 close $insertion
 close $skew
+
+# Shift mode: scan_clk at the registers of each domain, whose mean the port budgets of that mode
+# count from, so the three means must stay close at every corner.
+read_sdc $::env(SDC_SHIFT)
+set shift_late {}
+set shift_nominal {}
+foreach clock {clk_acq clk_rd clk_ring} {
+    set domain_sinks($clock) [tree_sinks $root($clock)]
+}
+foreach scene {ss tt ff} {
+    foreach clock {clk_acq clk_rd clk_ring} {
+        foreach pin $domain_sinks($clock) {
+            dict for {name times} [rising_arrivals $pin $scene] {
+                dict lappend shift_late "$clock $scene" [lindex $times 1]
+            }
+        }
+    }
+}
+unset_timing_derate
+foreach scene {ss tt ff} {
+    foreach clock {clk_acq clk_rd clk_ring} {
+        foreach pin $domain_sinks($clock) {
+            dict for {name times} [rising_arrivals $pin $scene] {
+                dict lappend shift_nominal "$clock $scene" {*}$times
+            }
+        }
+    }
+}
+set shift [open $::env(REPORT_DIR)/10_cts_shift.txt w]
+puts $shift [format "%-9s %-6s %6s %12s %11s %10s %15s" domain corner sinks mean_late_ns earliest_ns latest_ns mean_nominal_ns]
+foreach scene {ss tt ff} {
+    foreach clock {clk_acq clk_rd clk_ring} {
+        set late [dict get $shift_late "$clock $scene"]
+        set times [dict get $shift_nominal "$clock $scene"]
+        puts $shift [format "%-9s %-6s %6d %12.3f %11.3f %10.3f %15.3f" $clock $scene [llength $late] \
+            [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$times] \
+            [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+}
+close $shift
