@@ -133,7 +133,7 @@ GDS := $(BUILD_DIR)/$(DESIGN_TOP).gds
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
-.PHONY: route gds
+.PHONY: route gds picture-routed
 route: cts
 	@$(call run_stages,$(ROUTE_STAGES))
 	@for target in 15_fill_ss.spef 16_eco_func.odb 16_eco_func_ss.spef 17_eco_shift.odb 17_eco_shift_ss.spef; do \
@@ -143,12 +143,18 @@ route: cts
 HANDOFF := $(BUILD_DIR)/handoff
 .PHONY: views
 views: gds
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for corner in ss tt ff; do \
 		VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(GDS) $(FINAL).v $(FINAL)_power.v $(FINAL)_ss.spef $(FINAL)_tt.spef $(FINAL)_ff.spef $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cp $(GDS) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cp $(FINAL).v $(HANDOFF)/$(DESIGN_TOP).v
+	cp $(FINAL)_power.v $(HANDOFF)/$(DESIGN_TOP)_power.v
+	cp $(FINAL).def $(HANDOFF)/$(DESIGN_TOP).def
+	cp $(FINAL).odb $(HANDOFF)/$(DESIGN_TOP).odb
+	@for corner in ss tt ff; do cp $(FINAL)_$$corner.spef $(HANDOFF)/$(DESIGN_TOP)_$$corner.spef; done
 	@ls $(HANDOFF)
 
 # layout of the routed design, from its DEF, with the kit's cell and SRAM layouts
@@ -213,4 +219,12 @@ signoff:
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=$(FINAL_STAGE) CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE)_%.spef || status=1; \
 	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
+	for mode in func shift; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+		cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/hold.rpt $(HANDOFF)/$(DESIGN_TOP)_hold_$${mode}_$$corner.rpt || status=1; \
+	done; done; \
+	cp $(REPORT_DIR)/$(FINAL_STAGE)_hold_share.txt $(HANDOFF)/$(DESIGN_TOP)_hold_share.txt || status=1; \
 	exit $$status
+
+# layout picture of the routed design, committed as doc/images/routed.png
+picture-routed: gds
+	$(PYTHON_EXE) flow/picture_routed.py --gds $(GDS) --output $(BUILD_DIR)/routed.png --width 800

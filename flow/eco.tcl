@@ -21,6 +21,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+
+# A small hold buffer can end up driving a port or a long net, so slews and loads are repaired
+# after it, scan_en held at the mode's value. The 20% margin covers the step from this session's
+# parasitics to the sign-off's, which read one SRAM data pin at 0.522 ns against 0.5.
+repair_design_with_scan_enable [dict get {func 0 shift 1} $::env(ECO_MODE)] -slew_margin 20 -cap_margin 20
 detailed_placement
 
 set changed 0

@@ -133,8 +133,8 @@ proc set_cell_padding {} {
 # Electrical repair with scan_en free. scan_en is held constant by case analysis in both modes,
 # and the repair then leaves its buffer tree alone, so the case is lifted for the repair and set
 # again after it.
-proc repair_design_with_scan_enable {value} {
+proc repair_design_with_scan_enable {value args} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design {*}$args
     set_case_analysis $value [get_ports scan_en]
 }
