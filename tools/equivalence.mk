@@ -8,19 +8,19 @@ EQUIVALENCE_INPUTS := $(EQUIVALENCE_DIR)/in
 REFERENCE = gatesyn ref --top $(DESIGN_TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIB) --remove-port scan_out \
 	--threads 4 --findings $@.findings -o $@ $(RTL_FILES)
 
-.PHONY: eqcheck eqcheck-bad-case
+.PHONY: equivalence equivalence-bad-case
 
 # The checker refuses a path through a symbolic link, as build/ is, so every path in the job is
 # resolved and the check runs in the real folder, with its inputs in in/ below it.
 equivalence_job = sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@CANDIDATE@|$(2)|' -e 's|@NAME@|$(1)|' \
 	-e "s|@LIB_SLOW@|$$(readlink -f $(LIB_SLOW))|" -e "s|@SRAM_LIB@|$$(readlink -f $(SRAM_LIB))|" \
-	-e "s|@HINTS@|$$(readlink -f $(BUILD_DIR)/synth_stages)|" tools/eqcheck_job.yaml.in > $(EQUIVALENCE_DIR)/$(1).yaml \
+	-e "s|@HINTS@|$$(readlink -f $(BUILD_DIR)/synth_stages)|" tools/equivalence_job.yaml.in > $(EQUIVALENCE_DIR)/$(1).yaml \
 	&& cd "$$(readlink -f $(EQUIVALENCE_DIR))" && { eqcheck --config $(1).yaml > $(1).out 2>&1; \
 	status=$$?; grep -h -e 'Found difference for' -e 'Verdict' $(1).out || tail -n 5 $(1).out; exit $$status; }
 
 # The checker leaves out cells in which it reads no logic. Only cells with no pins in use (the
 # taps) may go, so the check fails if it left out any other.
-eqcheck:
+equivalence:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory $(EQUIVALENCE_INPUTS)/ref.v $(EQUIVALENCE_INPUTS)/net.v
 	@$(call equivalence_job,functional,in/net.v)
@@ -29,14 +29,14 @@ eqcheck:
 	test "$${dropped:-0}" = "$$empty" || { echo "the check left out $${dropped:-0} cells of the netlist, of which $$empty have no pins in use"; exit 1; }
 
 # one gate of the netlist changed; only a verdict of not equivalent passes
-eqcheck-bad-case:
+equivalence-bad-case:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory $(EQUIVALENCE_INPUTS)/ref.v $(EQUIVALENCE_INPUTS)/broken.v
 	@( $(call equivalence_job,broken,in/broken.v) ); test $$? -eq 1
 
 # Reference without the scan outputs, which the RTL ties low. The job lets an x of the RTL take any
 # value, so an undriven net, a z or a case pragma stops the check here.
-$(EQUIVALENCE_INPUTS)/ref.v: $(RTL_FILES) $(SRAM_LIB) tools/eqcheck.mk
+$(EQUIVALENCE_INPUTS)/ref.v: $(RTL_FILES) $(SRAM_LIB) tools/equivalence.mk
 	@mkdir -p $(@D)
 	$(REFERENCE) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	@! grep -E '^(z|undriven|full_case|parallel_case|stop) ' $@.findings
