@@ -188,7 +188,7 @@ clean:
 PICTURE_DEF ?= $(BUILD_DIR)/9_place_detail.def
 picture: place
 	python3 flow/picture.py --def $(PICTURE_DEF) --lef $(CELL_LEF) $(SRAM_LEF) --output $(BUILD_DIR)/placed.png --width 640
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tb/bench.mk
 include tools/sim.mk
 
@@ -200,8 +200,8 @@ ci:
 	@$(MAKE) --no-print-directory model-test
 	@$(MAKE) --no-print-directory check-floorplan-bad-case
 	@$(MAKE) --no-print-directory ci-flow
-	@$(MAKE) --no-print-directory eqcheck
-	@$(MAKE) --no-print-directory eqcheck-bad-case
+	@$(MAKE) --no-print-directory equivalence
+	@$(MAKE) --no-print-directory equivalence-bad-case
 	signoff run signoff/pkd.toml --early $(BUILD_DIR)/8_scan_stitch.def --out build/signoff-early
 	@$(MAKE) --no-print-directory unit-sim
 	@$(MAKE) --no-print-directory xcheck-sim
