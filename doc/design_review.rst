@@ -5,6 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it, each working concrete cases through it. A second reading of the plan
 added cases 11 to 15. The table keeps each failing case, the fix taken into
 the specification and the test or run that covers it, with its outcome.
+Testbench outcomes are from the twelve runs at commit 4ed099c, in Verilator
+and in the four-state simulator alike.
 
 .. list-table::
    :header-rows: 1
@@ -94,14 +96,17 @@ the specification and the test or run that covers it, with its outcome.
        every sink in the band, a trunk on a wide rule, ungated output
        registers, and a tree on the first floorplan.
      - Insertion-delay script at every corner, and sign-off's output
-       budgets.
+       budgets. The first tree missed (4.39 ns at ss). Routed and extracted,
+       run 6: 3.18, 1.73 and 1.16 ns at ss, tt and ff with derates, and the
+       sign-off's port budgets and clocks passed. Met.
    * - 10
      - The 3% drop limit was taken whole while the top's drop adds to it, and
        a feed over every met5 strap hid the drop.
      - medium
      - 3% is this partition's share. Supply pins at the met5 strap ends on
        the west and east edges, and the drop analysed with that feed.
-     - Sign-off ``ir`` with edge supply pins.
+     - Sign-off ``ir`` with edge supply pins. Run 6: 0.20% on each rail at
+       108 mW (the macros' 51.8 mW an estimate). Met.
    * - 11
      - One frame re-arms four channels up to 11 ``clk_acq`` cycles apart, and
        a trigger in that window starts some channels and not others.

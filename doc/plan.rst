@@ -464,3 +464,18 @@ The project's own scripts cover what the sign-off command does not measure:
 scan shift through every chain, a four-state check that no control output is
 unknown after reset, skew and insertion delay per corner, the hold-buffer
 share of cell area per corner, utilization, and the floorplan and scan rules.
+
+Mutation testing draws 30 mutants over all modules and 20 in control logic.
+The testbench catches 28 and 17 of them. Of the five that survive, three
+change only a count bit that a run would need 2\ :sup:`26` or 2\ :sup:`32`
+words to reach (``u_publish.level_next``, the router's count-wrap logic),
+and two sit in the clear handshake, where the ``clk_rd`` copies are held at
+zero and the clear wipes whatever the mutant lets start, so no output was
+found to differ in legal use. These are listed as weaknesses of the
+testbench, not as proofs. Coverage leaves out the drop paths, which only the
+router unit bench reaches, the 32-bit wrap, and a table word index that the
+address arithmetic never forms.
+
+Zero-delay RTL simulation cannot show a Gray count read while it changes, so
+the single-step rule of the counts rests on the crossing check and the
+constraints, not on the testbench.

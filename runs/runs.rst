@@ -46,3 +46,39 @@ measures them.
      - not run
      - not run
      - 392,129 um\ :sup:`2` cells, 46.0%
+   * - `4 <004-first-routed-pass.rst>`_
+     - f6f929e, dbf7e08
+     - whole sign-off
+     - +2.34, worst of both modes; hold ff -0.008
+     - 0
+     - 3 ends at ff
+     - 1,764 tracks, then 0
+     - 0
+     - 632,250 um\ :sup:`2` cells
+   * - `5 <005-second-signoff.rst>`_
+     - dbf7e08
+     - whole sign-off
+     - +2.45, worst of both modes; hold shift ss -0.80
+     - 0
+     - 265 ends in shift
+     - 0
+     - 0
+     - 646,455 um\ :sup:`2` cells
+   * - `6 <006-third-signoff.rst>`_
+     - af0626d
+     - whole sign-off
+     - +3.17 func ss, +2.07 shift ss
+     - 0
+     - +0.092 at ff
+     - 0
+     - 0
+     - 636,284 um\ :sup:`2` cells
+   * - `7 <007-signoff-pass.rst>`_
+     - a6b3908
+     - whole sign-off, PASS
+     - +3.17 func ss, +2.07 shift ss
+     - 0
+     - +0.092 at ff
+     - 0
+     - 0
+     - 636,856 um\ :sup:`2` cells

@@ -9,40 +9,53 @@ flat sky130hd block (`pkd_top`) with three asynchronous clock domains, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and full scan, delivered to chip
 integration as a routed hard block.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture shows the placed design: the two bank rows (dark), with
-correction (orange), aligner and trees (yellow), pyramid (light green),
-bank queues (green), segment table (purple), readout and count crossings
-(red) and the ring and configuration (blue) in the band between them.
+The picture shows the routed block from its GDS (met2 red, met3 green, met4
+blue, met5 straps violet): the two bank rows with their channels, and the
+band between them that holds the acquisition logic, with the `clk_acq`
+trunk along its middle. The placed design with its units in colour is in
+[doc/images/placed.png](doc/images/placed.png).
 
 ## Status
 
-The design is not signed off. The trial netlist is placed on its floorplan
-with scan stitched, and a first clock tree has been built on it. Routing,
-the hand-off views and a whole sign-off run are still to come. RTL freeze has
-not been declared, so the outline is not yet fixed.
+The whole sign-off of the routed block ends `SIGNOFF PASS` (run 7, 29
+checks passed, both modes at ss, tt and ff), and the project's own checks
+pass on the same database. The RTL is frozen at commit 493f33d and the
+outline is fixed: core 3,046.12 x 1,904.00 um, die 3,066.36 x 1,925.76 um.
+The hand-off views are built by `make views`.
+
+Still open: the sign-off reads the cell limit of the limits file as a
+planned size (see [signoff/pending](signoff/pending)); the SRAM figures
+rest on a typical-only Liberty; the sign-off records a clock skew
+figure of 0.67 ns, which it holds to no limit and counts its own way, while
+the own check reads a spread of arrivals of at most 0.45 ns in any domain,
+without derates; and the weaknesses of the testbench that the plan's
+verification section lists.
 
 ## Targets and results
 
 Figures come from the runs recorded in [runs/](runs/runs.rst), at the commit
-named there. SRAM figures rest on the macro's typical-only Liberty and are
-estimates.
+named there. The sign-off's figures are from its own extraction. SRAM
+figures rest on the macro's typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Cells | about 36,000 (ceiling 72,000) | 35,059 at `QUEUE_DEPTH` 6 | synthesis, 2 |
-| Utilization at the floorplan | 46% | 46.0% (core 3,046.6 x 1,904.0 um) | placement, 3 |
-| Setup at ss, placed, clk_acq | slack 0 at 13.333 ns | +3.25 ns | placement, 3 |
-| Setup at ss, placed, clk_rd | slack 0 at 20 ns | +4.10 ns | placement, 3 |
-| Setup at ss, placed, clk_ring | slack 0 at 50 ns | +28.90 ns | placement, 3 |
-| clk_acq insertion delay | at most 3.5 ns at every corner | 4.18 ns at ss (missed), 2.36 at tt, 1.61 at ff | clock tree trial, 3 |
-| Skew per domain | 0.6 ns | 1.91 ns on clk_acq at ss (missed) | clock tree trial, 3 |
-| Hold at ss, tt and ff | met in both modes | not run yet | |
-| Hold-repair share of cell area | under 8% per corner | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| Acquisition throughput | 16 samples a cycle | see the testbench run | bench |
-| Readout | one word a cycle, latency at most 4 | see the testbench run | bench |
+| Cells | about 36,000 (ceiling 72,000) | 35,044 at `QUEUE_DEPTH` 6 (38,118 at 8) | synthesis, 2 and 7 |
+| Utilization | 46% at the floorplan | 46.00%; 50.23% routed, taps and fill apart | 7 |
+| Setup | met at ss with 5% OCV and uncertainty | +3.17 / +5.02 / +5.43 ns at ss / tt / ff; shift +2.07 at ss | 7 |
+| Hold at ss / tt / ff, func | met | +0.430 / +0.205 / +0.092 ns | 7 |
+| Hold at ss / tt / ff, shift | met | +0.430 / +0.205 / +0.092 ns | 7 |
+| Hold-repair share of cell area | under 8% per corner | 1.22% (7,740 um2, 1,308 cells); at most 0.44% needed by any one corner and mode | own check, 7 |
+| clk_acq insertion delay | at most 3.5 ns at every corner | 3.18 / 1.73 / 1.16 ns at ss / tt / ff, with derates | own check, 7 |
+| Skew per domain | 0.6 ns | at most 0.45 ns (clk_acq at ss), arrivals without derates | own check, 7 |
+| Static IR drop | 3% per rail | 0.20% (3.5 mV) at 108 mW, of which the macros' 51.8 mW is an estimate | 7 |
+| DRC, LVS, antennas | clean | no DRC marker, LVS clean, no antenna violation | 7 |
+| Acquisition throughput | 16 samples a cycle | 16, no word lost | bench workload |
+| Readout | one word a cycle, latency at most 4 | 1 word a cycle, latency 3 cycles | bench workload |
+| Testbench | 12 runs under 40 s | 12 runs, 13.5 s in Verilator | bench |
+| Coverage | 90% of lines and branches | 98.75% and 98.36% | 7 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 7 |
 
 ## Layout of the repository
 
@@ -61,17 +74,30 @@ estimates.
 
 ## Building and testing
 
-The flow needs the tools listed in `tools/README.rst`, the sky130A kit in
-`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
-`build/` may be a link to a scratch folder.
+The flow needs the tools listed in [tools/README.rst](tools/README.rst), the
+sky130A kit in `$PDK_ROOT`, the sky130hd platform of the installed flow
+scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's
+sign-off. `build/` may be a link to a scratch folder.
 
 ```
-make ci          # the test command that CI runs
+make ci          # the test command that CI runs (.ci/run)
 make place       # synthesis through detailed placement
-make cts-trial   # a first clock tree on the placed design
+make route       # clock trees, hold repair, routing, fill and the two ECO stages
+make views       # GDS, LEF, Liberty and SPEF per corner, netlists and SDC in build/pkd/handoff
+make signoff     # everything from a clean checkout, the sign-off and the own checks
 ```
 
-`make ci` runs `signoff run signoff/pkd.toml --only lock,design,bench`, the
-model's self-checks, the flow through global placement with its floorplan
-and scan check, the equivalence proof of that netlist against the RTL, and
-`signoff run --early` on the placed design.
+`make ci` runs `signoff run signoff/pkd.toml --only
+lock,design,bench,mutants,coverage`, the model's self-checks, the flow
+through global placement with its floorplan and scan check (and that
+check's bad case), the equivalence proof of that netlist against the RTL
+(and a broken netlist that must fail), `signoff run --early` on the placed
+design, the router unit bench, and the four-state check that no control
+output is unknown after reset. It takes about 10 minutes.
+
+`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
+whole sign-off, then the project's own checks on the routed database with
+its extracted parasitics: skew per domain and `clk_acq` insertion at every
+corner, the hold-repair cell share per corner and mode, utilization, and a
+scan shift through every chain. Each own check has a bad input under
+`tests/cases/` that it is seen to reject (`make checks-bad-cases`).
