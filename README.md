@@ -13,8 +13,7 @@ integration as a routed hard block.
 
 The picture shows the routed block from its GDS (met2 red, met3 green, met4
 blue, met5 straps violet): the two bank rows with their channels, and the
-band between them that holds the acquisition logic, with the `clk_acq`
-trunk along its middle. The placed design with its units in colour is in
+band between them that holds the acquisition logic. The placed design with its units in colour is in
 [doc/images/placed.png](doc/images/placed.png).
 
 ## Status
@@ -36,7 +35,7 @@ verification section lists.
 ## Targets and results
 
 Figures come from the runs recorded in [runs/](runs/runs.rst), at the commit
-named there. The sign-off's figures are from its own extraction. SRAM
+named there (run 7 is a6b3908). The sign-off's figures are from its own extraction. SRAM
 figures rest on the macro's typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
@@ -51,9 +50,9 @@ figures rest on the macro's typical-only Liberty and are estimates.
 | Skew per domain | 0.6 ns | at most 0.45 ns (clk_acq at ss), arrivals without derates | own check, 7 |
 | Static IR drop | 3% per rail | 0.20% (3.5 mV) at 108 mW, of which the macros' 51.8 mW is an estimate | 7 |
 | DRC, LVS, antennas | clean | no DRC marker, LVS clean, no antenna violation | 7 |
-| Acquisition throughput | 16 samples a cycle | 16, no word lost | bench workload |
-| Readout | one word a cycle, latency at most 4 | 1 word a cycle, latency 3 cycles | bench workload |
-| Testbench | 12 runs under 40 s | 12 runs, 13.5 s in Verilator | bench |
+| Acquisition throughput | 16 samples a cycle | 16, no word lost | workload run, 4ed099c |
+| Readout | one word a cycle, latency at most 4 | 1 word a cycle, latency 3 cycles | workload run, 4ed099c |
+| Testbench | 12 runs under 40 s | 12 runs, 13.5 s in Verilator, 17.1 s in the simulator | 4ed099c |
 | Coverage | 90% of lines and branches | 98.75% and 98.36% | 7 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 7 |
 
