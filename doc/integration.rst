@@ -67,3 +67,40 @@ met inside the block. Every input is expected to be driven by a
 ``sky130_fd_sc_hd__buf_4`` or stronger, and every output is characterised
 with 20 fF of load. SRAM timing in every view rests on the macro's typical
 Liberty and is an estimate.
+
+The Liberty views are written one corner per session from the routed block
+with its extracted parasitics, and they leave out the port drivers, since
+the chip's own cells drive the block there. The ``clk_acq`` insertion delay
+that the trigger block balances to is 3.18 ns at ss, 1.73 ns at tt and
+1.16 ns at ff (run 7), within the 3.5 ns that the pass-through bus allows.
+
+Hand-off
+--------
+
+``make views`` writes the hand-off into ``build/pkd/handoff``, and
+``make signoff`` adds the hold reports to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pkd_top.gds``
+     - Layout, with the kit's cell and SRAM layouts and pin shapes on
+       datatype 20 as well as 16
+   * - ``pkd_top.odb``, ``pkd_top.def``
+     - Routed and filled database
+   * - ``pkd_top.lef``
+     - Abstract, with every layer in use blocked over the block and the
+       supply pins at the met5 strap ends on the west and east edges
+   * - ``pkd_top_ss.lib``, ``pkd_top_tt.lib``, ``pkd_top_ff.lib``
+     - Timing views, functional mode
+   * - ``pkd_top_ss.spef``, ``pkd_top_tt.spef``, ``pkd_top_ff.spef``
+     - Parasitics with maximum, nominal and minimum RC
+   * - ``pkd_top.v``, ``pkd_top_power.v``
+     - Netlist, and the netlist with supply pins and without fill and taps
+   * - ``pkd_func.sdc``, ``pkd_shift.sdc``
+     - Constraints of each mode
+   * - ``pkd_top_hold_MODE_CORNER.rpt``, ``pkd_top_hold_share.txt``
+     - Hold paths of each mode and corner from the sign-off, and the share
+       of hold-repair cells in the standard-cell area
