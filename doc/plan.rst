@@ -469,12 +469,17 @@ Mutation testing draws 30 mutants over all modules and 20 in control logic.
 The testbench catches 28 and 17 of them. Of the five that survive, three
 change only a count bit that a run would need 2\ :sup:`26` or 2\ :sup:`32`
 words to reach (``u_publish.level_next``, the router's count-wrap logic),
-and two sit in the clear handshake, where the ``clk_rd`` copies are held at
-zero and the clear wipes whatever the mutant lets start, so no output was
-found to differ in legal use. These are listed as weaknesses of the
-testbench, not as proofs. Coverage leaves out the drop paths, which only the
-router unit bench reaches, the 32-bit wrap, and a table word index that the
-address arithmetic never forms.
+and two sit in the clear handshake. One arms the path while the restart
+still waits for the acknowledge, and the other repeats the clear while the
+acknowledge is high. The ``clk_rd`` copies are held at zero through that
+window and the clear wipes whatever the first one lets start, so no port
+shows either. A trial at commit 8d95541 built both mutants by hand and ran
+one restart for each of the 27 ``clk_acq`` cycles from the strobe fall to
+the end of the restart, with a trigger in that cycle, and the bench still
+passed. These runs are not kept as tests, because they catch nothing more.
+The five are listed as weaknesses of the testbench, not as proofs. Coverage
+leaves out the drop paths, which only the router unit bench reaches, the
+32-bit wrap, and a table word index that the address arithmetic never forms.
 
 Zero-delay RTL simulation cannot show a Gray count read while it changes, so
 the single-step rule of the counts rests on the crossing check and the
