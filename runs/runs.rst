@@ -91,3 +91,12 @@ measures them.
      - 0
      - 0
      - 636,856 um\ :sup:`2` cells
+   * - `9 <009-handoff-rebuild.rst>`_
+     - 8d95541
+     - make signoff from a clean checkout, PASS
+     - +3.17 func ss, +2.07 shift ss
+     - 0
+     - +0.092 at ff
+     - 0
+     - 0
+     - 636,856 um\ :sup:`2` cells
