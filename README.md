@@ -21,9 +21,10 @@ band between them that holds the acquisition logic. The placed design with its u
 The whole sign-off of the routed block ends `SIGNOFF PASS` (run 7, 29
 checks passed, both modes at ss, tt and ff), and the project's own checks
 pass on the same database. `make signoff` from a clean checkout repeated
-it with every figure unchanged (runs 8 and 9, the latest at 8d95541). The RTL is frozen at commit 493f33d and the
-outline is fixed: core 3,046.12 x 1,904.00 um, die 3,066.36 x 1,925.76 um.
-The hand-off views are built by `make views`.
+it with every figure unchanged (runs 8 and 9, the latest at 8d95541). The
+RTL is frozen at commit 493f33d and the outline is fixed: core 3,046.12 x
+1,904.00 um, die 3,066.36 x 1,925.76 um. The hand-off views are built by
+`make views`.
 
 Still open: the sign-off reads the cell limit of the limits file as a
 planned size (see [signoff/pending](signoff/pending)); the SRAM figures
