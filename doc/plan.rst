@@ -476,7 +476,14 @@ window and the clear wipes whatever the first one lets start, so no port
 shows either. A trial at commit 8d95541 built both mutants by hand and ran
 one restart for each of the 27 ``clk_acq`` cycles from the strobe fall to
 the end of the restart, with a trigger in that cycle, and the bench still
-passed. These runs are not kept as tests, because they catch nothing more.
+passed. A second trial at commit 99c452b ran the restart run with
+``clk_rd`` slowed, in three seeds. The first mutant passed every seed at
+20, 30, 33 and 37 ns, and failed two at 35 ns and all three at 40 ns. At
+those periods the armed bit can cross before the ``clk_rd`` copies are held,
+so the status reads armed, restarting, armed. The second passed the restart
+and clear runs in two seeds at every period up to 100 ns, because it only
+repeats the clear while nothing runs. The specified ``clk_rd`` is 50 MHz,
+so these runs are not kept as tests.
 The five are listed as weaknesses of the testbench, not as proofs. Coverage
 leaves out the drop paths, which only the router unit bench reaches, the
 32-bit wrap, and a table word index that the address arithmetic never forms.
