@@ -16,6 +16,13 @@ figure for each corner. ``clk_rd`` and ``clk_ring`` enter on the north edge.
 ``scan_clk`` drives all three trees while ``scan_en`` is high, so the tester
 must shift only with ``scan_en`` held high for the whole shift.
 
+The crossings are designed for ``clk_rd`` at 50 MHz and must not be run
+with a slower one. In an ``rst_acq_n`` pulse the published counts clear at
+the ninth ``clk_acq`` edge after the pin falls, no sooner than 106.7 ns, and
+``clk_rd`` holds its copies at zero from its third or fourth edge, at most
+80 ns at 50 MHz. Below 37.5 MHz the clear can come first, and that case has
+not been analysed.
+
 Resets
 ------
 
