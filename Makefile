@@ -208,15 +208,20 @@ ci:
 include flow/checks.mk
 
 # The whole layout from a clean checkout to GDS and the hand-off views, then the sign-off and the
-# project's own checks on the routed database with its extracted parasitics. Every step runs even
-# when one before it failed, and the target fails if any did.
+# project's own checks on the routed database with its extracted parasitics. Skew and insertion
+# delay are read a second time on the sign-off's own extraction. Every step runs even when one
+# before it failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/pkd
+# --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/pkd.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/pkd.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=$(FINAL_STAGE) CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE)_%.spef || status=1; \
+	$(MAKE) --no-print-directory check-clocks CHECK_STAGE=$(FINAL_STAGE) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/@.spef \
+		CLOCKS_NAME=$(FINAL_STAGE)_clocks_signoff_parasitics || status=1; \
 	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
 	for mode in func shift; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \

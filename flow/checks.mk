@@ -9,10 +9,13 @@ FLOORPLAN_STAGE ?= 1_floorplan
 CHECK_DB = $(BUILD_DIR)/$(CHECK_STAGE).odb
 
 # Extracted parasitics of CHECK_STAGE, one file a corner, with % standing for ss, tt or ff
-# (build/pkd/13_route_detail_%.spef); empty for estimates from the placement.
+# (build/pkd/13_route_detail_%.spef) and @ for the corner's full name (ss_100C_1v60); empty for
+# estimates from the placement. CLOCKS_NAME keeps the clock reports of one set of parasitics apart
+# from those of another.
 CHECK_SPEF ?=
+CLOCKS_NAME ?= $(CHECK_STAGE)_clocks
 
-CHECK_CORNERS = ss:$(LIB_SLOW) tt:$(LIB_TYPICAL) ff:$(LIB_FAST)
+CHECK_CORNERS = ss:ss_100C_1v60:$(LIB_SLOW) tt:tt_025C_1v80:$(LIB_TYPICAL) ff:ff_n40C_1v95:$(LIB_FAST)
 SCAN_SIM_DIR = $(BUILD_DIR)/scan_sim
 CASES := tests/cases
 
@@ -30,8 +33,9 @@ need_file = test -f $(1) || { echo "no $(1)"; exit 1; }
 
 # One session a corner, since a session with several corners loaded mixes their latencies. The
 # corner's SPEF, when given, must exist.
-corner_loop = for pair in $(CHECK_CORNERS); do \
-	corner=$${pair%%:*}; library=$${pair\#*:}; spef=$(subst %,$$corner,$(CHECK_SPEF)); \
+corner_loop = for triple in $(CHECK_CORNERS); do \
+	corner=$${triple%%:*}; pair=$${triple\#*:}; name=$${pair%%:*}; library=$${pair\#*:}; \
+	spef=$(subst @,$$name,$(subst %,$$corner,$(CHECK_SPEF))); \
 	test -z "$$spef" || test -f "$$spef" || { echo "no $$spef"; exit 1; }; \
 	$(1) \
 	done
@@ -41,11 +45,11 @@ check-clocks:
 	@$(call need_file,$(CHECK_DB))
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	@$(call corner_loop, \
-	  report=$(REPORT_DIR)/$(CHECK_STAGE)_clocks_$$corner.txt; rm -f $$report; \
+	  report=$(REPORT_DIR)/$(CLOCKS_NAME)_$$corner.txt; rm -f $$report; \
 	  CORNER=$$corner CORNER_LIB=$$library CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_REPORT=$$report \
-	    $(call router_session,flow/check_clocks.tcl,$(LOG_DIR)/$(CHECK_STAGE)_clocks_$$corner.log);)
-	python3 flow/judge_clocks.py $(REPORT_DIR)/$(CHECK_STAGE)_clocks_ss.txt $(REPORT_DIR)/$(CHECK_STAGE)_clocks_tt.txt \
-		$(REPORT_DIR)/$(CHECK_STAGE)_clocks_ff.txt --output $(REPORT_DIR)/$(CHECK_STAGE)_clocks.txt
+	    $(call router_session,flow/check_clocks.tcl,$(LOG_DIR)/$(CLOCKS_NAME)_$$corner.log);)
+	python3 flow/judge_clocks.py $(REPORT_DIR)/$(CLOCKS_NAME)_ss.txt $(REPORT_DIR)/$(CLOCKS_NAME)_tt.txt \
+		$(REPORT_DIR)/$(CLOCKS_NAME)_ff.txt --output $(REPORT_DIR)/$(CLOCKS_NAME).txt
 
 # ff over the insertion limit and tt over the skew limit, and nothing else
 check-clocks-bad-case:
