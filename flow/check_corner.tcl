@@ -1,3 +1,5 @@
+source flow/load.tcl
+
 # One corner and one mode of the checked database, in a session of their own, since a session
 # with several corners loaded mixes their clock latencies. The result names the parasitics.
 proc load_check_corner {sdc} {
@@ -11,9 +13,7 @@ proc load_check_corner {sdc} {
         read_spef $::env(CHECK_SPEF)
         return "read from $::env(CHECK_SPEF)"
     }
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met3
+    set_kit_rc
     estimate_parasitics -placement
     return "estimated from placement"
 }

@@ -8,9 +8,7 @@ foreach {corner library} [list ss $::env(LIB_SLOW) tt $::env(LIB_TYPICAL) ff $::
 }
 read_db $::env(BUILD_DIR)/9_place_detail.odb
 read_sdc $::env(SDC_FUNC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_kit_rc
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_cell_padding
 

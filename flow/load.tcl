@@ -4,8 +4,18 @@ proc load_stage {previous} {
     read_liberty $::env(SRAM_LIB)
     read_db $::env(BUILD_DIR)/$previous.odb
     read_sdc $::env(SDC_FUNC)
-    # layer and via resistance and capacitance as the sky130hd platform of the installed flow scripts gives them
+    set_kit_rc
+}
+
+# Layer and via resistance and capacitance as the sky130hd platform of the installed flow scripts
+# gives them, but for via3 and via4. The platform gives via3 the figure of via4 (0.38 ohm) and via4
+# about none, which left the met3 and met4 clock trunk with about half the resistance that the
+# sign-off extracts. The kit's nominal technology LEF gives 3.41 and 0.38 ohm a cut. The figures
+# are stored in the database, where extraction reads them too.
+proc set_kit_rc {} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_layer_rc -via via3 -resistance 3.41e-3
+    set_layer_rc -via via4 -resistance 0.38e-3
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met3
 }
@@ -102,9 +112,7 @@ proc load_corners {previous sdc} {
     read_db $::env(BUILD_DIR)/$previous.odb
     set ::clock_tree_built 1
     read_sdc $sdc
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met3
+    set_kit_rc
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
