@@ -115,19 +115,24 @@ $(BUILD_DIR)/$(1)_ss.spef $(BUILD_DIR)/$(1)_tt.spef $(BUILD_DIR)/$(1)_ff.spef &:
 	done
 endef
 $(eval $(call extraction,15_fill))
-$(eval $(call extraction,16_eco_func))
-$(eval $(call extraction,17_eco_shift))
+$(eval $(call extraction,16_eco_skew))
+$(eval $(call extraction,17_eco_func))
+$(eval $(call extraction,18_eco_shift))
+
+# clk_acq skew trim on the routed database with its parasitics at ss
+$(BUILD_DIR)/16_eco_skew.odb: $$(call stamp,$(BUILD_DIR)/15_fill.odb $(BUILD_DIR)/15_fill_ss.spef $$(call stage_inputs,eco_skew),$(PNR_VERSION))
+	ECO_FROM=15_fill ECO_STAGE=16_eco_skew $(PNR) flow/eco_skew.tcl > $(LOG_DIR)/16_eco_skew.log 2>&1 || { tail -20 $(LOG_DIR)/16_eco_skew.log; exit 1; }
 
 # hold repair on the routed database with its extracted parasitics, one mode a stage
 define eco_stage
 $(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1)_ss.spef $(BUILD_DIR)/$(1)_tt.spef $(BUILD_DIR)/$(1)_ff.spef $$$$(call stage_inputs,eco) $(CORNER_LIBS) $(SDC_SHIFT),$(PNR_VERSION) $(3))
 	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) $$(PNR) flow/eco.tcl > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
 endef
-$(eval $(call eco_stage,15_fill,16_eco_func,func))
-$(eval $(call eco_stage,16_eco_func,17_eco_shift,shift))
+$(eval $(call eco_stage,16_eco_skew,17_eco_func,func))
+$(eval $(call eco_stage,17_eco_func,18_eco_shift,shift))
 
 ROUTE_STAGES := 11_hold 12_hold_shift 13_route_global 14_route_detail 15_fill
-FINAL_STAGE := 17_eco_shift
+FINAL_STAGE := 18_eco_shift
 FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 GDS := $(BUILD_DIR)/$(DESIGN_TOP).gds
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -136,7 +141,8 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 .PHONY: route gds picture-routed
 route: cts
 	@$(call run_stages,$(ROUTE_STAGES))
-	@for target in 15_fill_ss.spef 16_eco_func.odb 16_eco_func_ss.spef 17_eco_shift.odb 17_eco_shift_ss.spef; do \
+	@for target in 15_fill_ss.spef 16_eco_skew.odb 16_eco_skew_ss.spef 17_eco_func.odb 17_eco_func_ss.spef 18_eco_shift.odb \
+		18_eco_shift_ss.spef; do \
 		$(MAKE) --no-print-directory $(BUILD_DIR)/$$target || exit 1; done
 
 # hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists and the SDC of each mode

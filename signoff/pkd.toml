@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/pkd/synth.v"
-def = "build/pkd/17_eco_shift.def"
+def = "build/pkd/18_eco_shift.def"
 gds = "build/pkd/pkd_top.gds"
 
 [[mode]]
