@@ -92,3 +92,10 @@ reason = "held frame, loaded into the live configuration only by the clock gate 
 scheme = "qualified"
 from = ["u_table.g_entry[*].word0", "u_table.g_entry[*].word1", "u_table.g_entry[*].word2"]
 reason = "table entries are written once per acquisition and read only below the synchronized segment count"
+
+# The specification's 0.6 ns of skew, held on the sign-off's own figure too: the widest spread of
+# register clock arrivals that it reads for one clock in any mode and corner, so in shift it spans
+# all three trees.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.6
