@@ -97,7 +97,7 @@ and in the four-state simulator alike.
        registers, and a tree on the first floorplan.
      - Insertion-delay script at every corner, and sign-off's output
        budgets. The first tree missed (4.39 ns at ss). Routed and extracted,
-       run 6: 3.18, 1.73 and 1.16 ns at ss, tt and ff with derates, and the
+       run 10: 3.29, 1.81 and 1.23 ns at ss, tt and ff with derates, and the
        sign-off's port budgets and clocks passed. Met.
    * - 10
      - The 3% drop limit was taken whole while the top's drop adds to it, and

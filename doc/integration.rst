@@ -78,8 +78,10 @@ Liberty and is an estimate.
 The Liberty views are written one corner per session from the routed block
 with its extracted parasitics, and they leave out the port drivers, since
 the chip's own cells drive the block there. The ``clk_acq`` insertion delay
-that the trigger block balances to is 3.18 ns at ss, 1.73 ns at tt and
-1.16 ns at ff (run 7), within the 3.5 ns that the pass-through bus allows.
+that the trigger block balances to is 3.29 ns at ss, 1.81 ns at tt and
+1.23 ns at ff with derates (run 10, on the flow's extraction, from which the
+views are written), within the 3.5 ns that the pass-through bus allows. On
+the sign-off's extraction it is 3.17, 1.78 and 1.21 ns.
 
 Hand-off
 --------

@@ -418,8 +418,8 @@ bank clock pin hangs from a driver of its own cluster, either a copy of its
 clock gate placed among the cluster or a buffer where it is free, so gated
 and free registers pass the same number of stages. The ``clk_acq`` trunk is
 an inverter after the root mux that drives two halves along the middle of
-the band, each from its own inverter, on a rule of three times the width and
-twice the spacing of met3 and met4. Taps on the halves each take an equal
+the band, each from its own inverter, on a rule of twice the width and three
+times the spacing of met3 and met4. Taps on the halves each take an equal
 share of the leaf drivers, at most 120 um wide, and the builder builds the
 tree below each tap. Pad buffers after each tree's first stage then bring
 the trees to the same arrival, judged on a global route of the clock nets.
@@ -427,6 +427,18 @@ Every cell that drives a clock net is kept from later resizing, so the repair
 stages cannot undo the match. The copies take the clock gates from 119 to
 about 1,100 and the clock cells to about 41,000 um\ :sup:`2`. A coarser
 gating in the RTL would cut both and has not been measured.
+
+The west half is driven from the west end beside the root, and the east
+half only after 1.5 mm of feed, so the east taps see the clock about
+0.27 ns later at ss. The match on a global route makes up for most of that
+but not all, and on extracted wires the west half's registers come 0.15 to
+0.2 ns early (run 10). An ECO stage on the routed database therefore puts one
+``clkbuf_16`` ahead of the west half's inverter, which delays that half by
+about 0.24 ns at ss. The flow takes via resistance from the kit's nominal
+technology LEF (3.41 ohm a cut for ``via3``, 0.38 for ``via4``), because the
+trunk jogs between met3 and met4 and the platform's settings give ``via3``
+a tenth of that. Skew and insertion delay are judged on the flow's
+extraction and again on the sign-off's.
 
 Scan
 ----

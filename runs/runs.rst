@@ -100,3 +100,12 @@ measures them.
      - 0
      - 0
      - 636,856 um\ :sup:`2` cells
+   * - `10 <010-skew-trim.rst>`_
+     - bedebed
+     - whole sign-off, PASS, with the skew trim
+     - +3.46 func ss, +2.27 shift ss
+     - 0
+     - +0.100 at ff
+     - 0
+     - 0
+     - 631,163 um\ :sup:`2` cells
