@@ -1,6 +1,11 @@
 include = "signoff/pkd.limits.toml"
 design = "design.json"
 
+# The limits file's cells is the specification's ceiling, twice the planned 36,000, which the size
+# check would otherwise allow 1.5 times over; a ratio of 1 holds the netlist to the ceiling itself.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/pkd/synth.v"
 def = "build/pkd/18_eco_shift.def"
