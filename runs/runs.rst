@@ -109,3 +109,12 @@ measures them.
      - 0
      - 0
      - 631,163 um\ :sup:`2` cells
+   * - `11 <011-clean-rebuild.rst>`_
+     - 6d0403c
+     - make signoff from a clean checkout, PASS
+     - +3.46 func ss, +2.27 shift ss
+     - 0
+     - +0.100 at ff
+     - 0
+     - 0
+     - 631,163 um\ :sup:`2` cells

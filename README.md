@@ -23,7 +23,9 @@ checks passed, both modes at ss, tt and ff), and the project's own checks
 pass on the same database, with skew and insertion delay read on both the
 flow's extraction and the sign-off's. Run 10 added a skew trim after the
 sign-off's extraction showed `clk_acq` skew of 0.62 ns at ss on the
-earlier database (runs 7 to 9), over the 0.6 ns limit. The RTL is frozen at
+earlier database (runs 7 to 9), over the 0.6 ns limit. `make signoff` from
+a clean checkout repeated run 10 with every figure unchanged (run 11, at
+6d0403c). The RTL is frozen at
 commit 493f33d and the outline is fixed: core 3,046.12 x 1,904.00 um, die
 3,066.36 x 1,925.76 um. The hand-off views are built by `make views`.
 
@@ -48,7 +50,7 @@ estimates.
 | Hold at ss / tt / ff, shift | met | +0.472 / +0.199 / +0.100 ns | 10 |
 | Hold-repair share of cell area | under 8% per corner | 1.10% (6,957 um2, 1,156 cells); at most 0.49% needed by any one corner and mode | own check, 10 |
 | clk_acq insertion delay | at most 3.5 ns at every corner | 3.29 / 1.81 / 1.23 ns at ss / tt / ff with derates (3.17 / 1.78 / 1.21 on the sign-off's extraction) | own check, 10 |
-| Skew per domain | 0.6 ns | at most 0.42 ns on the flow's extraction and 0.46 ns on the sign-off's (clk_acq at ss), arrivals without derates; the sign-off's own figure 0.49 ns | own check and sign-off goal, 10 |
+| Skew per domain | 0.6 ns | at most 0.42 ns on the flow's extraction and 0.46 ns on the sign-off's (clk_acq at ss), arrivals without derates; the sign-off's own figure 0.49 ns | own check, 10; sign-off goal, 11 |
 | Static IR drop | 3% per rail | 0.19% (3.5 mV) at 107.8 mW, of which the macros' 51.8 mW is an estimate | 10 |
 | DRC, LVS, antennas | clean | no DRC marker, LVS clean, no antenna violation | 10 |
 | Acquisition throughput | 16 samples a cycle | 16, no word lost | workload run, 4ed099c |
