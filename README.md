@@ -22,12 +22,12 @@ The whole sign-off of the routed block ends `SIGNOFF PASS` (run 10, 29
 checks passed, both modes at ss, tt and ff), and the project's own checks
 pass on the same database, with skew and insertion delay read on both the
 flow's extraction and the sign-off's. Run 10 added a skew trim after the
-sign-off's extraction showed `clk_acq` skew of 0.62 ns at ss on the
-earlier database (runs 7 to 9), over the 0.6 ns limit. `make signoff` from
-a clean checkout repeated run 10 with every figure unchanged (run 11, at
-6d0403c). The RTL is frozen at
-commit 493f33d and the outline is fixed: core 3,046.12 x 1,904.00 um, die
-3,066.36 x 1,925.76 um. The hand-off views are built by `make views`.
+sign-off's extraction showed `clk_acq` skew of 0.62 ns at ss on the earlier
+database (runs 7 to 9), over the 0.6 ns limit. `make signoff` from a clean
+checkout repeated run 10 with every figure unchanged (run 11, at 6d0403c).
+The RTL is frozen at commit 493f33d and the outline is fixed: core 3,046.12
+x 1,904.00 um, die 3,066.36 x 1,925.76 um. The hand-off views are built by
+`make views`.
 
 Still open: the sign-off reads the cell limit of the limits file as a
 planned size (see [signoff/pending](signoff/pending)); the SRAM figures
