@@ -6,7 +6,11 @@ with an empty build folder, at the pinned 8 threads and with the sign-off
 command at version 1.6d. It took 83 minutes. Release 1.0 was built and
 signed off first, and its final DEF came out with md5
 0bc943ca45af94a64207c92e02b00264, the released one. The ECO then ran on that
-database and was signed off with ``signoff/pkd_eco.toml``.
+database and was signed off with ``signoff/pkd_eco.toml``. Its final DEF,
+``build/eco/21_eco_shift.def``, came out with md5
+8c1b2366c9150b430aeb19a236a6de23. That is the final DEF of release 1.1, and
+the working tree's own 8-thread build of the ECO, kept from before this run,
+gave the same sum.
 
 .. code-block:: none
 
