@@ -47,6 +47,7 @@ proc build_port_tree {name report} {
     set port_net [[$block findBTerm $name] getNet]
     set cone {}
     set loads {}
+    set inverted_loads {}
     set nets [list [list $port_net 0]]
     while {[llength $nets]} {
         set next {}
@@ -60,7 +61,7 @@ proc build_port_tree {name report} {
                     lappend cone $inst
                     lappend next [list [[$inst findITerm [expr {$flips ? "Y" : "X"}]] getNet] [expr {$inverted ^ $flips}]]
                 } elseif {$inverted} {
-                    error "[$inst getName] takes $name inverted"
+                    lappend inverted_loads $term
                 } else {
                     lappend loads $term
                 }
@@ -71,7 +72,7 @@ proc build_port_tree {name report} {
 
     # the clock muxes are held since the tree stage, so the hold is lifted while they are rewired
     set held_loads {}
-    foreach term $loads {
+    foreach term [concat $loads $inverted_loads] {
         set inst [$term getInst]
         if {[$inst isDoNotTouch]} {
             $inst setDoNotTouch 0
@@ -89,9 +90,23 @@ proc build_port_tree {name report} {
         odb::dbInst_destroy $inst
     }
 
+    # a load that synthesis gave the inverted pin gets an inverter of its own beside it, which the
+    # tree then drives like any other load
+    set index 0
+    foreach term $inverted_loads {
+        set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_2] "${name}_invert_$index"]
+        set net [odb::dbNet_create $block "${name}_inverted_$index"]
+        [$inverter findITerm Y] connect $net
+        $term connect $net
+        $inverter setLocation {*}[[$term getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+        lappend loads [$inverter findITerm A]
+        incr index
+    }
+
     set entries [lmap term $loads { concat [centre [$term getInst]] [list $term] }]
     set held {}
-    puts $report "$name: [llength $entries] loads, [llength $cone] buffers taken out"
+    puts $report "$name: [llength $entries] loads, [llength $inverted_loads] of them through an inverter, [llength $cone] buffers taken out"
     set level 0
     while {[llength $entries] > 1 || $level == 0} {
         lassign [lindex $tree_levels [expr {min($level, [llength $tree_levels] - 1)}]] fanout span master_name
