@@ -43,7 +43,10 @@ stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 	file=$(BUILD_DIR)/stamps/$(notdir $@).sha256; \
 	[ "$$(cat $$file 2>/dev/null)" = "$$sum" ] || echo $$sum > $$file; echo $$file)
 
-stage_inputs = flow/load.tcl flow/$(1).tcl $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF)
+# a build's own flow settings, sourced by flow/load.tcl; none for release 1.0
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+stage_inputs = flow/load.tcl flow/$(1).tcl $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF) $(FLOW_SETTINGS)
 
 run_stages = for target in $(1); do $(MAKE) --no-print-directory $(BUILD_DIR)/$$target.odb || exit 1; done
 
@@ -178,7 +181,9 @@ views-write:
 		VIEW_STAGE=$(FINAL_STAGE) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) $(PNR) flow/views.tcl \
 			> $(LOG_DIR)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cp $(GDS) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cp $(GDS) $(HANDOFF)/
+	cp $(SDC_FUNC) $(HANDOFF)/pkd_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF)/pkd_shift.sdc
 	cp $(FINAL).v $(HANDOFF)/$(DESIGN_TOP).v
 	cp $(FINAL)_power.v $(HANDOFF)/$(DESIGN_TOP)_power.v
 	cp $(FINAL).def $(HANDOFF)/$(DESIGN_TOP).def
@@ -342,3 +347,4 @@ picture-routed: gds
 
 include tools/check_tools.mk
 include eco/eco.mk
+include grade/pkd_90.mk

@@ -5,7 +5,7 @@
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCH := eco/pkd-1.1.patch
-ECO_COPIED := rtl tb model tests design.json Makefile tools flow constraints eco
+ECO_COPIED := rtl tb model tests design.json Makefile tools flow constraints eco grade
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_START := build/pkd/18_eco_shift
 ECO_FINAL_STAGE := 21_eco_shift

@@ -8,7 +8,7 @@ report_corners 12_hold_shift_before
 
 # setup first with a 1 ns margin, for the reset bypass paths that only shift mode times and that
 # routing and the later repairs lengthen
-repair_timing -setup -setup_margin 1.0 -skip_buffer_removal
+repair_timing -setup -setup_margin 1.0 -skip_buffer_removal {*}$::shift_setup_options
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
 detailed_placement
 check_placement

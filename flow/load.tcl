@@ -1,3 +1,9 @@
+# settings of release 1.0, which the settings file of another build may replace
+set ::shift_setup_options {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+
 # previous stage with its views and constraints
 proc load_stage {previous} {
     read_liberty $::env(LIB_SLOW)
