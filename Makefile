@@ -316,6 +316,7 @@ ci:
 	@$(MAKE) --no-print-directory deposit-sim
 	@$(MAKE) --no-print-directory eco-ci
 	@$(MAKE) --no-print-directory eco-sim
+	@$(MAKE) --no-print-directory grade-ci
 include flow/checks.mk
 
 # The whole layout from a clean checkout to GDS and the hand-off views, then the sign-off and the
@@ -323,7 +324,8 @@ include flow/checks.mk
 # judged by make views on the same database. Skew and insertion delay are read a second time on
 # the sign-off's own extraction. Every step runs even when one before it failed, and the target
 # fails if any did. The sign-off's reports stay in its own folder, so the hand-off is what make
-# views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0.
+# views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0, and
+# the 90 MHz grade after 1.1.
 SIGNOFF_OUT := build/signoff/pkd
 # --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
@@ -339,6 +341,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # layout picture of the routed design, committed as doc/images/routed.png

@@ -105,7 +105,7 @@ def main():
     supplies = [name for name, body in reference["pins"].items() if any(line in ("USE POWER ;", "USE GROUND ;") for line in body)]
     shapes = sum(sum(1 for line in body if line.startswith("RECT")) for body in reference["pins"].values())
     if faults:
-        print(f"LEF FAIL: {len(faults)} differences")
+        print(f"LEF FAIL: {len(faults)} difference{'' if len(faults) == 1 else 's'}")
         sys.exit(1)
     print(f"LEF PASS: {len(reference['pins'])} pins ({len(supplies)} supply) with {shapes} shapes, size and obstructions "
           f"as in {arguments.reference}; antenna figures not compared")

@@ -52,3 +52,72 @@ grade-stage-slack:
 		cat $$report >> $(GRADE_SLACK) || exit 1; \
 	done
 	@cat $(GRADE_SLACK)
+
+# The grade's LEF abstract against 1.0's. The frozen table of the sign-off skips supply pins, so
+# this comparison holds the strap ends too.
+GRADE_LEF := $(GRADE_DIR)/handoff/$(DESIGN_TOP).lef
+RELEASE_LEF := build/pkd/handoff/$(DESIGN_TOP).lef
+.PHONY: grade-lef grade-lef-bad-case
+grade-lef:
+	@$(call need_file,$(RELEASE_LEF))
+	@$(call need_file,$(GRADE_LEF))
+	@mkdir -p $(GRADE_DIR)/reports
+	@python3 flow/compare_lef.py --reference $(RELEASE_LEF) --candidate $(GRADE_LEF) > $(GRADE_DIR)/reports/lef.txt; \
+		status=$$?; cat $(GRADE_DIR)/reports/lef.txt; exit $$status
+
+# a copy with smp_valid one track up and the west end of the top vccd1 strap 1 um lower, then a
+# copy cut short inside its pins; each must fail, with its own fault
+grade-lef-bad-case:
+	@$(call need_file,$(GRADE_LEF))
+	@mkdir -p $(GRADE_DIR)/reports
+	@sed -e '/^  PIN smp_valid$$/,/^  END smp_valid$$/s/^\( *RECT\)  0 1320.75 0.8 1321.05 ;/\1  0 1323.47 0.8 1323.77 ;/' \
+		-e 's/^\( *RECT\)  0 1913.28 1.6 1916.48 ;/\1  0 1912.28 1.6 1915.48 ;/' $(GRADE_LEF) > $(GRADE_DIR)/reports/lef_bad.lef
+	@! python3 flow/compare_lef.py --reference $(RELEASE_LEF) --candidate $(GRADE_DIR)/reports/lef_bad.lef \
+		> $(GRADE_DIR)/reports/lef_bad_case.txt
+	@grep -q '^FAIL pin smp_valid: .RECT 0 1320.75 0.8 1321.05 ;. became .RECT 0 1323.47 0.8 1323.77 ;.$$' $(GRADE_DIR)/reports/lef_bad_case.txt
+	@grep -q '^FAIL pin vccd1: .RECT 0 1913.28 1.6 1916.48 ;. became .RECT 0 1912.28 1.6 1915.48 ;.$$' $(GRADE_DIR)/reports/lef_bad_case.txt
+	@test $$(grep -c '^FAIL' $(GRADE_DIR)/reports/lef_bad_case.txt) -eq 2
+	@tail -n 1 $(GRADE_DIR)/reports/lef_bad_case.txt | grep -q '^LEF FAIL: 2 differences$$'
+	@head -n 9000 $(GRADE_LEF) > $(GRADE_DIR)/reports/lef_cut.lef
+	@! python3 flow/compare_lef.py --reference $(RELEASE_LEF) --candidate $(GRADE_DIR)/reports/lef_cut.lef \
+		> $(GRADE_DIR)/reports/lef_cut_case.txt
+	@grep -q '^FAIL .*lef_cut.lef: macro pkd_top has no END (file cut short?)$$' $(GRADE_DIR)/reports/lef_cut_case.txt
+	@echo "LEF bad case: a moved signal pin, a moved strap end and a file cut short refused, as they must"
+
+# the four-state check and the white-box count run on the grade's sources at its clock
+grade-sim: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) xcheck-sim deposit-sim THREADS=$(THREADS) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
+		SIM_BUILD=build/tb/sim_90
+
+# The project's own checks on the grade's final database, as make signoff runs them on release 1.0:
+# utilization, clocks on both extractions, scan shift through every chain, the floorplan and scan
+# rules, and the LEF against 1.0's. The hold share was judged by make views.
+GRADE_SIGNOFF_OUT := build/signoff/pkd_90
+.PHONY: grade-checks grade-signoff grade-ci
+grade-checks: grade-source
+	@status=0; \
+	$(GRADE_MAKE) -k check-utilization check-clocks check-scan-shift CHECK_STAGE=$(GRADE_FINAL_STAGE) \
+		CHECK_SPEF=$(GRADE_DIR)/$(GRADE_FINAL_STAGE)_%.spef || status=1; \
+	$(GRADE_MAKE) check-clocks CHECK_STAGE=$(GRADE_FINAL_STAGE) CHECK_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/@.spef \
+		CLOCKS_NAME=$(GRADE_FINAL_STAGE)_clocks_signoff_parasitics || status=1; \
+	python3 flow/check_floorplan.py --floorplan $(GRADE_DIR)/1_floorplan.def --placed $(GRADE_DIR)/$(GRADE_FINAL_STAGE).def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow --legal > $(GRADE_DIR)/reports/floorplan.txt 2>&1 || status=1; \
+	tail -n 1 $(GRADE_DIR)/reports/floorplan.txt; \
+	$(MAKE) --no-print-directory grade-lef grade-lef-bad-case || status=1; \
+	$(MAKE) --no-print-directory grade-stage-slack > /dev/null || status=1; \
+	exit $$status
+
+grade-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	signoff run signoff/pkd_90.toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-sim || status=1; \
+	exit $$status
+
+# for make ci: the locked bench at the grade's clocks, and the grade's constraints held to its limits
+# on its own placement, which differs from 1.0's
+grade-ci: grade-source
+	signoff run signoff/pkd_90.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-90
+	@$(GRADE_MAKE) ci-flow
+	signoff run signoff/pkd_90.toml -j $(THREADS) --early $(GRADE_DIR)/8_scan_stitch.def --out build/signoff-early-90
