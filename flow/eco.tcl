@@ -25,6 +25,31 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
 # 0.522 ns against 0.5
 repair_design_with_scan_enable [dict get {func 0 shift 1} $::env(ECO_MODE)] -slew_margin 20 -cap_margin 20
 
+# The lower levels of the port trees are held from every repair, so where the build's settings give
+# a slew ceiling, a held buffer whose net passes it is sized up here, with scan_en free of its case
+# analysis, which would leave its nets without a slew.
+if {$::port_tree_slew_ceiling ne ""} {
+    unset_case_analysis [get_ports scan_en]
+    set sizes {buf_4 buf_6 buf_8 buf_12 buf_16}
+    set upsized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![$inst isDoNotTouch] || ![regexp {^(scan_en|rst_acq_n|rst_rd_n|rst_ring_n)_buffer_} $name]} continue
+        set pin [get_pins $name/X]
+        while {[get_property $pin slew_max] > $::port_tree_slew_ceiling} {
+            regexp {__(buf_[0-9]+)$} [[$inst getMaster] getName] -> size
+            set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+            if {$next eq "" || [lsearch -exact $sizes $size] < 0} break
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$next]
+            $inst setDoNotTouch 1
+            lappend upsized $name
+        }
+    }
+    set_case_analysis [dict get {func 0 shift 1} $::env(ECO_MODE)] [get_ports scan_en]
+    puts "held port-tree buffers sized up: [llength [lsort -unique $upsized]] ([lsort -unique $upsized])"
+}
+
 # Cells that the repair left alone are locked while the new ones are legalized. Otherwise
 # registers and clock cells move, their clock nets are routed again, and the matched trees shift.
 set locked {}

@@ -1,5 +1,6 @@
 # settings of release 1.0, which the settings file of another build may replace
 set ::shift_setup_options {}
+set ::port_tree_slew_ceiling {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }

@@ -121,3 +121,8 @@ grade-ci: grade-source
 	signoff run signoff/pkd_90.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-90
 	@$(GRADE_MAKE) ci-flow
 	signoff run signoff/pkd_90.toml -j $(THREADS) --early $(GRADE_DIR)/8_scan_stitch.def --out build/signoff-early-90
+
+# layout pictures of the grade, committed as doc/images/placed_90.png and routed_90.png
+.PHONY: grade-pictures
+grade-pictures: grade-source
+	@$(GRADE_MAKE) picture picture-routed
