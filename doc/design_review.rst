@@ -267,3 +267,97 @@ interface, and their outcome is that of run 16.
      - The interface gives zero at edge 4 and the flags from edge 5.
      - Bench run ``resets``: the flag reads 0 at edge 4 and 1 from edge 5.
        Passed.
+
+Release 1.2, the 90 MHz grade
+-----------------------------
+
+The plan and limits of the 90 MHz grade were given an independent review in
+the same way, from the requirements and the plan. The fixes are in the plan's
+section on release 1.2 and in ``signoff/pkd_90.limits.toml``. The review also
+worked through the rules that depend on the ``clk_acq`` period, and found each
+of these to close at 90 MHz: one Gray step in flight under the 11.111 ns bound
+at 1.8 steps a ``clk_rd`` cycle, the ``rst_acq_n`` order of the count copies,
+the clear handshake, the frame transfer within four ``clk_ring`` cycles, the
+read rule of the clip flags, readout latency and throughput, the locked
+testbench, whose time checks scale with the ``clk_acq`` period, the reset
+bound in shift mode, the spacing of capture pulses, power and IR drop (about
+130 mW and 0.24%), and room in the outline for a larger netlist. The read rule
+of case 20 holds under the 11.111 ns bound, because a flag then reaches its
+synchronizer less than 12.2 ns after *T* (the bound and an insertion
+difference that the grade's trees also keep under 1 ns at every corner), well
+within the 15 ns that the interface gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - G1
+     - The limits were first drafted with the west and east budgets scaled
+       with the period (4.42, 5.58, 5.00 and 5.58 ns), which no neighbouring
+       block had agreed to. A pass-through output path of 4.9 ns then passes
+       the block's sign-off at 11.111 ns, and misses by 0.89 ns on the chip
+       if the trigger block keeps its 6.7 ns.
+     - high
+     - The budgets stay at 5.3, 6.7, 6.0 and 6.7 ns, which leaves the block
+       5.41, 4.01, 4.71 and 4.01 ns. A path from a pin to a register, or
+       from an east output register level with the last write port, meets
+       them.
+     - Sign-off port budgets in ``func`` at ss, tt and ff on ``pkd_90``.
+       Run 17
+   * - G2
+     - The sources of the grade carried the design file of 1.1, which gives
+       ``clk_acq`` as 13.333 ns, so the sign-off would have run the bench and
+       the power workload at 75 MHz. The power check then fails, because the
+       period of the workload is 20% longer than that of the mode it signs
+       off.
+     - high
+     - The grade has a design file of its own, that of 1.1 with ``clk_acq``
+       at 11.111 ns, and no RTL change.
+     - Sign-off bench and power on ``pkd_90``, with the workload figures read
+       at 11.111 ns. Run 17
+   * - G3
+     - A grid of the grade's own would move the supply pins, the 140 met5
+       strap ends of each rail on each edge. The frozen check skips supply
+       pins, and neither LVS nor the drop analysis sees the move, but the
+       chip's straps would miss the block's pins.
+     - medium
+     - The strap ends keep the width, pitch and offset of 1.0, and the LEF of
+       the grade must equal that of 1.0, supply pins included.
+     - ``make grade-lef`` compares the two LEF abstracts and fails on any
+       difference, antenna figures apart. ``make grade-lef-bad-case`` moves
+       ``smp_valid`` by 2.72 um and the west end of a ``vccd1`` strap by
+       1 um, and cuts a copy short. ``make grade-lef`` passes on the LEF of
+       the grade, and the bad case is refused on each of its three faults.
+   * - G4
+     - The setup margin of the grade is not the 2.2 ns of 1.0. With the
+       function of 1.1 the worst path at ss is the word flag, at +1.14 ns at
+       13.333 ns and about -1.08 ns at 11.111 ns on the placement of 1.1,
+       and sizing its carry chain back up gains only about 1 ns.
+     - medium
+     - The word-flag path is traced first, at placement. An RTL change to it
+       must keep the cycle of the flag, and the locked testbench must pass.
+     - Placed timing at ss, with the path table in the run record of the
+       grade. At placement with ideal clocks, ``u_correct.rounded`` to
+       ``u_correct.word_high`` has +2.09 ns at 11.111 ns through six
+       ``fa_1`` carry stages, so the RTL was not changed.
+   * - G5
+     - A third sign-off bench in CI builds the patched sources once more
+       (17 to 20 minutes), on top of a CI of 20.8 minutes.
+     - low
+     - CI runs only the bench of the grade, without mutants or coverage,
+       since the grade has no RTL of its own. The full function checks of
+       the sign-off on ``pkd_90`` run in ``make signoff``.
+     - CI time in run 17's record
+   * - G6
+     - The locked row ``*`` of ``tb/pending`` admits pending rows for
+       ``pkd`` and ``pkd_eco`` too, so a regression of 1.0 or 1.1 could be
+       listed instead of fixed.
+     - low
+     - None in the locked file. Releases 1.0 and 1.1 must still end with
+       SIGNOFF PASS, which a pending row does not give.
+     - ``make signoff`` on all three configurations. Run 17

@@ -615,6 +615,202 @@ check with the patched RTL. The project's own checks add the ``clk_acq``
 insertion at ss and the skew of each domain, which may move by at most 20 ps
 against 1.0 on both extractions, because the trees are not rebuilt.
 
+Release 1.2: the 90 MHz grade
+-----------------------------
+
+Release 1.2 is a speed grade of the block, ``pkd_90``, that runs ``clk_acq``
+at 90 MHz (11.111 ns), so each channel takes 16 samples a cycle at
+1.44 GS/s. Its function is that of release 1.1, cycle for cycle. ``clk_rd``,
+``clk_ring`` and ``scan_clk`` keep their rates, and the modes, the clock,
+reset and port names, the eight scan chains and the eight macros do not
+change. The grade takes the place of 1.0 on the chip with the same outline,
+pins and supply pins. Because synthesis runs again at the new period, the
+grade is a new layout and not an ECO. Its placement, clock trees and routing
+come from the scripts of 1.0.
+
+Sources
+~~~~~~~
+
+The grade builds from the patched copy of release 1.1 in ``build/eco/src``
+and has no RTL of its own. The path that could have called for a change was
+the word flag of 1.1, the worst setup path of run 16 (Design review, case
+G4). Traced at detailed placement with ideal clocks, ``u_correct.rounded``
+to ``u_correct.word_high`` has +2.09 ns of slack at 11.111 ns through six
+``fa_1`` carry stages, so the RTL was kept. Synthesis at the new period gives
+36,892 cells with 10,015 registers, against 35,057 cells for 1.1 at
+13.333 ns.
+
+``flow/grade_design.py`` writes ``build/pkd_90/design.json``, the design file
+of 1.1 with the period and target of ``clk_acq`` set to 11.111 ns. The
+sign-off takes the clock of its bench and of the power workload from this
+file, so both run at the clock of the grade (case G2).
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/pkd_90_func.sdc`` and ``pkd_90_shift.sdc`` are those of 1.0
+with the ``clk_acq`` period held in one variable, ``acq_period``. It sets
+the clock, the bound on every crossing, the bound on the reset pins in both
+modes and the functional bound on the scan ports, so no other figure in the
+two files follows the period.
+
+The neighbouring blocks keep the budgets that they were given in ns (case
+G1), so the whole 2.222 ns that the period loses comes out of the share
+inside the block. That share is 11.111 ns less the budget and the 0.4 ns of
+setup uncertainty, counted from the mean clock arrival as in `Port budgets`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside at 11.111 ns
+   * - Sample bus, west in
+     - 5.3 ns
+     - 5.41 ns to the west input registers
+   * - Pass-through, west in
+     - 6.7 ns
+     - 4.01 ns to stage 1
+   * - Corrected samples, east out
+     - 6.0 ns
+     - 4.71 ns from the output registers
+   * - Pass-through, east out
+     - 6.7 ns
+     - 4.01 ns from stage 2
+
+The readout, ring and scan budgets are timed on clocks whose rates do not
+change, and they keep the shares of `Port budgets`_.
+
+The order of the count copies at ``rst_acq_n`` (`Crossings`_) loses most of
+its margin. The published counts clear at the ninth ``clk_acq`` edge after
+the pin falls, now no sooner than 88.9 ns, and the ``clk_rd`` copies are
+held at zero at most 80 ns after the fall. That leaves 8.9 ns, against
+26.7 ns at 75 MHz.
+
+Outline and trees
+~~~~~~~~~~~~~~~~~
+
+The floorplan, macro, pin, tap and grid scripts of 1.0 run unchanged, so the
+outline, pins, pin order, macro placement and grid are those of `Floorplan`_
+and `Power`_. The larger netlist fills the fixed core to 46.10% at the
+floorplan, within the 45% to 47% that the utilization check allows.
+
+The sign-off's frozen table in ``signoff/pkd_90.toml`` starts from the final
+DEF of 1.0 and keeps its ports, pins, pin order and outline. The table skips
+supply pins, so ``flow/compare_lef.py`` also compares the LEF abstract of the
+grade with that of 1.0, supply pins included and antenna figures apart, and
+fails on any difference (case G3).
+
+The trees are built by the scripts of `Clock trees`_ on the new placement. On
+the flow's extraction ``clk_acq`` insertion with derates is 3.285, 1.813 and
+1.202 ns at ss, tt and ff, which leaves 0.215 ns of the specification's
+3.5 ns at ss.
+
+Flow
+~~~~
+
+``grade/pkd_90_settings.tcl`` is the flow settings file of the grade.
+``flow/load.tcl`` sources it in every stage, and it counts in the stamp of
+every stage, so a change to it runs the layout again. It holds one setting.
+The setup repair of the shift-mode hold stage (``flow/hold_shift.tcl``) is
+given ``-skip_size_down``, so it can still size up and buffer the reset
+bypass paths but sizes no cell down. That repair times shift mode
+alone, with ``scan_clk`` at 40 ns, and in release 1.0 it sized the adders of
+the correction down and gave away about 1.5 ns of functional setup (run 15).
+
+Synthesis at 11.111 ns drives the bypass mux of the ``rst_acq_n`` reset
+synchronizer from the inverted pin, and the port-tree stage of 1.0 stopped
+on it:
+
+.. code-block:: none
+
+   Error: port_trees.tcl, 152 _32820_ takes rst_acq_n inverted
+
+``flow/port_trees.tcl`` now places an inverter beside such a load
+(``rst_acq_n_invert_0``) and drives the inverter from the tree like any
+other load. Its report counts these loads (``rst_acq_n: 4 loads, 1 of them
+through an inverter``).
+
+``flow/stage_slack.tcl`` reads the functional setup slack at ss after every
+stage from detailed placement to the last ECO stage, with the word flag
+apart. On the flow's extraction of the routed grade the worst functional
+setup at ss is +1.262 ns and the word flag +1.821 ns.
+
+Limits
+~~~~~~
+
+The grade is signed off against ``signoff/pkd_90.limits.toml``, the locked
+limits of the specification at 90 MHz. They differ from those of 1.0 in
+three figures. The port budgets, the other clocks, the corners, the
+72,000-cell ceiling, the 3% drop, the bench goals and the die area of 1.0
+stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Release 1.0
+     - Release 1.2
+   * - ``clk_acq`` period
+     - 13.333 ns
+     - 11.111 ns
+   * - Bound on crossings and asynchronous inputs
+     - 13.333 ns
+     - 11.111 ns
+   * - Power of each macro
+     - 3.0 mW
+     - 3.6 mW
+
+The macro figure is the 3 mW of `Power`_ scaled with the ``clk_acq`` rate,
+and it is an estimate like that one.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``grade/pkd_90.mk`` builds the grade in ``build/pkd_90``. Each stage runs in
+a make call of its own with the folder, sources, constraints and settings
+file of the grade, and the hand-off goes into ``build/pkd_90/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Runs
+   * - ``make grade-source``
+     - The patched sources of 1.1 and the design file of the grade
+   * - ``make grade-synth``, ``grade-place``, ``grade-route``,
+       ``grade-views``
+     - The stages of 1.0 through synthesis, placement, the last ECO stage
+       and the hand-off views
+   * - ``make grade-checks``
+     - Utilization, clocks on both extractions, scan shift through every
+       chain, the floorplan and scan rules, the LEF comparison and its bad
+       case (``grade-lef``, ``grade-lef-bad-case``), and the slack after
+       every stage (``grade-stage-slack``)
+   * - ``make grade-sim``
+     - The four-state check and the white-box count run on the patched
+       sources at 11.111 ns
+   * - ``make grade-signoff``
+     - The hand-off views, the sign-off with ``signoff/pkd_90.toml``,
+       ``grade-checks`` and ``grade-sim``
+   * - ``make grade-ci``
+     - The sign-off's lock, design and bench checks at the clock of the
+       grade, the flow through scan stitching, and the sign-off's early
+       check on that placement
+
+``make signoff`` builds and signs off 1.0, then 1.1, then the grade.
+Releases 1.0 and 1.1 still build byte for byte as released. Their builds take
+no settings file, so the shift-mode repair runs as before, and the port-tree
+change acts only on a load that takes a reset pin inverted, which their
+netlists do not have.
+
+``make ci`` ends with ``make grade-ci``. It checks the bench of the grade and
+holds its constraints to its limits on its own placement, which differs from
+that of 1.0. The mutants and coverage are left out because the grade has no
+RTL of its own, and the full function checks of the sign-off on ``pkd_90``
+run in ``make signoff`` (case G5).
+
 Verification
 ------------
 
