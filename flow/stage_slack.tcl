@@ -33,3 +33,19 @@ set report [open $::env(SLACK_REPORT) w]
 puts $report [format "stage %s clocks %s cells %d wns %.3f endpoint %s word_flag %.3f parasitics %s" $stage $clocks $cells \
     [get_property $worst slack] [get_full_name [get_property $worst endpoint]] [get_property $flag slack] $parasitics]
 close $report
+
+# the worst paths of the stage, one an endpoint, with the unit of each end
+if {[info exists ::env(SLACK_PATHS)] && $::env(SLACK_PATHS) ne ""} {
+    set report [open $::env(SLACK_PATHS) w]
+    puts $report [format "%-8s %-12s %-12s %s" slack start_unit end_unit "startpoint -> endpoint"]
+    set paths [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    set paths [lsort -command {apply {{a b} { expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1} }}} $paths]
+    foreach path [lrange $paths 0 4] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $report [format "%+.3f   %-12s %-12s %s -> %s" [get_property $path slack] [lindex [split $start .] 0] \
+            [lindex [split $end .] 0] $start $end]
+    }
+    puts $report end
+    close $report
+}

@@ -47,11 +47,12 @@ grade-stage-slack:
 		spef=$${spef:+$(GRADE_DIR)/$${spef}_ss.spef}; report=$(GRADE_DIR)/reports/stage_slack_$$stage.txt; rm -f $$report; \
 		BUILD_DIR=$(GRADE_DIR) SDC_FUNC=$(GRADE_SDC_FUNC) SRAM_LIB=$(GRADE_DIR)/views/$(SRAM)_TT_1p8V_25C.lib \
 		SLACK_STAGE=$$stage SLACK_PROPAGATED=$$propagated SLACK_SPEF=$$spef SLACK_REPORT=$$report \
+		SLACK_PATHS=$$(test $$stage = $(GRADE_FINAL_STAGE) && echo $(GRADE_DIR)/reports/stage_slack_paths.txt) \
 			$(PNR) flow/stage_slack.tcl > $(GRADE_DIR)/logs/stage_slack_$$stage.log 2>&1 \
 			|| { tail -20 $(GRADE_DIR)/logs/stage_slack_$$stage.log; exit 1; }; \
 		cat $$report >> $(GRADE_SLACK) || exit 1; \
 	done
-	@cat $(GRADE_SLACK)
+	@cat $(GRADE_SLACK) $(GRADE_DIR)/reports/stage_slack_paths.txt
 
 # The grade's LEF abstract against 1.0's. The frozen table of the sign-off skips supply pins, so
 # this comparison holds the strap ends too.
