@@ -223,6 +223,7 @@ pin-table-bad-case:
 # check, scan_clk in each tree in shift, and the clock tree paths of the Liberty views of make views.
 CLOCK_RUN ?=
 CLOCK_COMMIT ?=
+CLOCK_TABLE ?= doc/generated/clocks.rst
 .PHONY: clock-table clock-table-bad-case
 clock-table:
 	@test -n "$(CLOCK_RUN)" -a -n "$(CLOCK_COMMIT)" || { echo "name the run and its commit: CLOCK_RUN=N CLOCK_COMMIT=HASH"; exit 1; }
@@ -230,7 +231,7 @@ clock-table:
 	python3 flow/clock_table.py --functional $(foreach corner,ss tt ff,$(REPORT_DIR)/$(FINAL_STAGE)_clocks_$(corner).txt) \
 		--shift $(foreach corner,ss tt ff,$(REPORT_DIR)/$(FINAL_STAGE)_shift_timing_$(corner).txt) \
 		--liberty $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN_TOP)_func_$(corner).lib) \
-		--run $(CLOCK_RUN) --commit $(CLOCK_COMMIT) --output doc/generated/clocks.rst
+		--run $(CLOCK_RUN) --commit $(CLOCK_COMMIT) --output $(CLOCK_TABLE)
 
 # clock reports on placement estimates, which the table must refuse
 clock-table-bad-case:

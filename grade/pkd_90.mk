@@ -127,3 +127,8 @@ grade-ci: grade-source
 .PHONY: grade-pictures
 grade-pictures: grade-source
 	@$(GRADE_MAKE) picture picture-routed
+
+# clock figures of the grade's integration notes, as make clock-table writes those of 1.0
+.PHONY: grade-clock-table
+grade-clock-table: grade-source
+	@$(GRADE_MAKE) clock-table CLOCK_TABLE=doc/generated/clocks_90.rst CLOCK_RUN=$(CLOCK_RUN) CLOCK_COMMIT=$(CLOCK_COMMIT)
