@@ -163,3 +163,12 @@ measures them.
      - 0
      - 0
      - 638,704 um\ :sup:`2` cells
+   * - `17 <017-grade-90.rst>`_
+     - bfa3fbf, 9fffdba
+     - 90 MHz grade, whole sign-off of the grade twice: slew on a held scan_en net, then all passed but the record
+     - +1.33 func ss, +0.84 shift ss (11.111 ns)
+     - 0
+     - +0.086 at ff
+     - 0
+     - 0
+     - 633,523 um\ :sup:`2` cells

@@ -7,7 +7,9 @@ corrected samples east, and builds a six-level min/max envelope pyramid in
 eight SRAM banks that the display processor reads on its own clock. It is one
 flat sky130hd block (`pkd_top`) with three asynchronous clock domains, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and full scan, delivered to chip
-integration as a routed hard block.
+integration as a routed hard block. Release 1.2 is a speed grade of the same
+block with `clk_acq` at 90 MHz (1.44 GS/s), laid out anew in the same
+outline and pins.
 
 ![Routed design](doc/images/routed.png)
 
@@ -113,6 +115,60 @@ the new word-flag path is the worst setup path at ss (+1.14 ns), and the
 bench holds one read around each flag set to one where the interface allows
 either value (run 16).
 
+## Release 1.2, the 90 MHz grade
+
+Release 1.2 (`pkd_90`) runs `clk_acq` at 90 MHz (11.111 ns) with the function
+of release 1.1, cycle for cycle. It is built from 1.1's patched sources with
+no RTL of its own, and laid out anew by the scripts of 1.0 in the outline,
+pins, pin order and supply pins of 1.0, with its own constraints
+(`constraints/pkd_90_*.sdc`), design file, flow settings
+(`grade/pkd_90_settings.tcl`) and sign-off configuration
+(`signoff/pkd_90.toml`, limits `signoff/pkd_90.limits.toml`). The plan's
+section on release 1.2 gives the budgets and settings, and the integration
+notes what the grade changes for the chip. The figures below are from run
+17 at commit 9fffdba (see [runs/](runs/runs.rst)), on the sign-off's
+extraction unless the flow's is named.
+
+![Routed 90 MHz grade](doc/images/routed_90.png)
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Setup, func at ss / tt / ff | met with 5% OCV and 0.4 ns uncertainty at 11.111 ns | +1.334 / +2.788 / +3.211 ns | 17 |
+| Setup, shift at ss / tt / ff | met | +0.838 / +5.569 / +7.464 ns | 17 |
+| Hold at ss / tt / ff, func | met | +0.425 / +0.189 / +0.086 ns | 17 |
+| Hold at ss / tt / ff, shift | met | +0.426 / +0.189 / +0.086 ns | 17 |
+| Hold-repair share of cell area | under 8% per corner | 1.40% (8,882 um2, 1,652 cells); at most 0.53% needed by any one corner and mode | own check, 17 |
+| `clk_acq` insertion delay | at most 3.5 ns at every corner | 3.29 / 1.81 / 1.20 ns at ss / tt / ff on the flow's extraction, 3.22 / 1.83 / 1.23 on the sign-off's | own check, 17 |
+| Skew per domain | 0.6 ns | at most 0.454 ns on the flow's extraction and 0.441 ns on the sign-off's; the sign-off's own figure 0.440 ns | own check and sign-off goal, 17 |
+| Scan chains | eight, within 5% | 1,251 to 1,252 flops, two lockup latches | own check, 17 |
+| Static IR drop | 3% per rail | 0.244% (4.4 mV) at 127.3 mW, of which the macros' 59.9 mW is an estimate | 17 |
+| DRC, LVS, antennas | clean | no DRC marker, LVS clean, no antenna violation | 17 |
+| Outline, pins, LEF | those of 1.0 | frozen ports, pins, pin order and outline pass; LEF equal to 1.0's, supply pins included, antenna figures apart | 17 |
+| Cells, utilization | ceiling 72,000; 46% at the floorplan | 36,892 in synthesis; 46.10% at the floorplan, 50.17% routed | 17 |
+| Throughput and readout | 16 samples a cycle, one word a cycle, latency at most 4 | 16, no word lost; 1 word a cycle, latency 3 | workload run at 11.111 ns, 17 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 98.79 / 98.38% | 17 |
+
+Closed in this release: the grade meets every limit of its configuration in
+both modes at every corner, with the worst functional setup at ss on the
+multiplier and the bank queues' enqueue paths (+1.26 ns on the flow's
+extraction) and the word flag of 1.1 at +1.82 ns. The shift-mode setup
+repair no longer sizes cells down (the finding of run 15), and held
+port-tree buffers are sized up by the ECO stage where their slew would pass
+0.4 ns.
+
+Still open in the grade:
+
+- Macro timing and power are estimates, as in 1.0 and 1.1.
+- Mutant 24 of the locked bench survives at 11.111 ns, where it is caught at
+  13.333 ns, besides 1.1's survivors 0, 90, 92 and 97 (run 17).
+- The patched bench's restart run fails in the four-state simulator at
+  11.111 ns as in 1.1. It passes in Verilator, which the sign-off runs.
+- 914 hold cells are timed in shift only, as 858 are in 1.1.
+- The `rst_acq_n` order of the count copies keeps 8.9 ns at 50 MHz `clk_rd`,
+  from 26.7 ns at 75 MHz, by the plan's count of edges.
+- 1.1 has no layout picture of its own; the pictures of 1.0 and of the grade
+  are committed.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -122,7 +178,9 @@ either value (run 16).
 | `tb/` | Self-checking testbench and the SRAM simulation model |
 | `model/` | Python reference model, case generator, queue occupancy |
 | `tests/cases/` | Generated test cases and hand-written bad inputs |
-| `constraints/` | One SDC per mode (`func`, `shift`) |
+| `constraints/` | One SDC per mode (`func`, `shift`), and the 90 MHz grade's pair |
+| `grade/` | The 90 MHz grade's make targets and flow settings |
+| `eco/` | The release 1.1 patch and its make targets |
 | `flow/` | One Tcl script per layout stage, and the project's own checks |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | Sign-off configuration and the specification's limits |
@@ -141,7 +199,8 @@ make place       # synthesis through detailed placement
 make route       # clock trees, hold repair, routing, fill and the three ECO stages
 make views       # the hand-off in build/pkd/handoff, read back in a fresh router session
 make eco-views   # release 1.1: the ECO on 1.0's final database and its hand-off in build/eco/handoff
-make signoff     # everything from a clean checkout, 1.0 and then 1.1, the sign-off and the own checks
+make grade-views # release 1.2: the 90 MHz grade laid out in build/pkd_90, and its hand-off
+make signoff     # everything from a clean checkout, 1.0, 1.1 and the grade, the sign-off and the own checks
 ```
 
 `make ci` runs `signoff run signoff/pkd.toml --only
@@ -158,7 +217,10 @@ them across the wrap, and the same run on three faulty copies of the RTL
 (`tests/cases/deposit_bad_*.patch`), which must fail. Then it applies the
 release 1.1 patch to a copy of the sources and runs the sign-off's lock,
 design, bench, mutants and coverage on it, with the four-state check and the
-white-box run of the copy. It takes about 21 minutes. `.ci/run` first checks that the tools of
+white-box run of the copy. Last, it runs the sign-off's lock, design and
+bench checks on the 90 MHz grade, whose bench runs at 11.111 ns, the grade's
+flow through scan stitching with its floorplan and scan check, and
+`signoff run --early` on that placement. It takes about 17 minutes. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
@@ -168,3 +230,9 @@ its extracted parasitics: skew per domain and `clk_acq` insertion at every
 corner (a second time on the sign-off's extraction), the hold-repair cell share per corner and mode, utilization, and a
 scan shift through every chain. Each own check has a bad input under
 `tests/cases/` that it is seen to reject (`make checks-bad-cases`).
+
+For the grade, `make signoff` runs after release 1.1 the grade's hand-off
+views, the whole sign-off with `signoff/pkd_90.toml`, and the same own
+checks on its final stage, with the comparison of its LEF with 1.0's (and a
+bad LEF that must fail), the functional slack after every stage, and the
+four-state check and white-box run at 11.111 ns.
