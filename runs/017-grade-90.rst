@@ -190,27 +190,6 @@ Sign-off figures are on its own extraction, and the clock figures on both.
    * - Hold cells timed in shift only, func only, both
      - 858, 1, 662
      - 914, 1, 737
-   * - ``clk_acq`` insertion, flow at ss / tt / ff (ns)
-     - 3.347 / 1.839 / 1.238
-     - 3.285 / 1.813 / 1.202
-   * - ``clk_acq`` insertion, sign-off extraction (ns)
-     - 3.241 / 1.828 / 1.236
-     - 3.217 / 1.826 / 1.228
-   * - Skew ``clk_acq``, flow / sign-off extraction, ss (ns)
-     - 0.427 / 0.398
-     - 0.454 / 0.441
-   * - Skew ``clk_rd``, flow / sign-off extraction, ss (ns)
-     - 0.436 / 0.331
-     - 0.331 / 0.415
-   * - Skew ``clk_ring``, flow / sign-off extraction, ss (ns)
-     - 0.209 / 0.200
-     - 0.147 / 0.145
-   * - Skew at tt, worst domain, flow / sign-off (ns)
-     - 0.216 / 0.209
-     - 0.217 / 0.247
-   * - Skew at ff, worst domain, flow / sign-off (ns)
-     - 0.152 / 0.150
-     - 0.129 / 0.161
    * - Sign-off skew figure, port skew (ns)
      - 0.398, 0.159
      - 0.440, 0.126
@@ -242,6 +221,73 @@ Sign-off figures are on its own extraction, and the clock figures on both.
        latency, lost words
      - 16, 1, 3, 0
      - 16, 1, 3, 0
+
+Insertion and skew by domain and corner are read by the project's clock
+check on the flow's extraction and on the sign-off's, 1.1's from run 16.
+
+.. list-table:: Insertion with derates and skew without, flow / sign-off extraction (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - 1.1 insertion
+     - 1.2 insertion
+     - 1.1 skew
+     - 1.2 skew
+   * - ``clk_acq``
+     - ss
+     - 3.347 / 3.241
+     - 3.285 / 3.217
+     - 0.427 / 0.398
+     - 0.454 / 0.441
+   * - ``clk_acq``
+     - tt
+     - 1.839 / 1.828
+     - 1.813 / 1.826
+     - 0.216 / 0.209
+     - 0.217 / 0.236
+   * - ``clk_acq``
+     - ff
+     - 1.238 / 1.236
+     - 1.202 / 1.228
+     - 0.152 / 0.150
+     - 0.129 / 0.157
+   * - ``clk_rd``
+     - ss
+     - 2.990 / 3.010
+     - 2.995 / 3.102
+     - 0.436 / 0.331
+     - 0.331 / 0.415
+   * - ``clk_rd``
+     - tt
+     - 1.603 / 1.636
+     - 1.651 / 1.727
+     - 0.211 / 0.157
+     - 0.199 / 0.247
+   * - ``clk_rd``
+     - ff
+     - 1.057 / 1.080
+     - 1.080 / 1.150
+     - 0.135 / 0.104
+     - 0.113 / 0.161
+   * - ``clk_ring``
+     - ss
+     - 2.767 / 2.797
+     - 2.706 / 2.696
+     - 0.209 / 0.200
+     - 0.147 / 0.145
+   * - ``clk_ring``
+     - tt
+     - 1.502 / 1.540
+     - 1.462 / 1.474
+     - 0.102 / 0.101
+     - 0.073 / 0.071
+   * - ``clk_ring``
+     - ff
+     - 0.999 / 1.028
+     - 0.970 / 0.980
+     - 0.068 / 0.068
+     - 0.048 / 0.046
 
 Power, the macros' part of it and every path through a bank rest on the
 typical-only SRAM Liberty and are estimates. The grade's power counts each
