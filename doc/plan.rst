@@ -711,12 +711,20 @@ Flow
 
 ``grade/pkd_90_settings.tcl`` is the flow settings file of the grade.
 ``flow/load.tcl`` sources it in every stage, and it counts in the stamp of
-every stage, so a change to it runs the layout again. It holds one setting.
+every stage, so a change to it runs the layout again. It holds two settings.
 The setup repair of the shift-mode hold stage (``flow/hold_shift.tcl``) is
 given ``-skip_size_down``, so it can still size up and buffer the reset
 bypass paths but sizes no cell down. That repair times shift mode
 alone, with ``scan_clk`` at 40 ns, and in release 1.0 it sized the adders of
 the correction down and gave away about 1.5 ns of functional setup (run 15).
+
+The second is a slew ceiling of 0.4 ns for the held buffers of the port
+trees, 20% under the SDC's 0.5 ns, the margin that the ECO stages keep in
+their own repair. The lower two levels of those trees are held from every
+repair, so in the grade's first sign-off one ``scan_en`` leaf among the
+aligner's registers reached 0.505 ns (run 17). The ECO stages
+(``flow/eco.tcl``) now size such a buffer up, one size at a time, until its
+net is under the ceiling. That took nine ``buf_4`` to ``buf_6``.
 
 Synthesis at 11.111 ns drives the bypass mux of the ``rst_acq_n`` reset
 synchronizer from the inverted pin, and the port-tree stage of 1.0 stopped
