@@ -809,9 +809,9 @@ file of the grade, and the hand-off goes into ``build/pkd_90/handoff``.
 
 ``make signoff`` builds and signs off 1.0, then 1.1, then the grade.
 Releases 1.0 and 1.1 still build byte for byte as released. Their builds take
-no settings file, so the shift-mode repair runs as before, and the port-tree
-change acts only on a load that takes a reset pin inverted, which their
-netlists do not have.
+no settings file, so the shift-mode repair runs as before and the ECO stages
+size no held buffer, and the port-tree change acts only on a load that takes
+a reset pin inverted, which their netlists do not have.
 
 ``make ci`` ends with ``make grade-ci``. It checks the bench of the grade and
 holds its constraints to its limits on its own placement, which differs from
