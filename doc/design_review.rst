@@ -365,4 +365,6 @@ within the 15 ns that the interface gives.
      - low
      - None in the locked file. Releases 1.0 and 1.1 must still end with
        SIGNOFF PASS, which a pending row does not give.
-     - ``make signoff`` on all three configurations. Run 17
+     - ``make signoff`` on all three configurations. Run 18: ``SIGNOFF
+       PASS`` on ``pkd``, ``pkd_eco`` and ``pkd_90`` with no pending row,
+       and the final DEFs of 1.0 and 1.1 as released. Passed.

@@ -172,3 +172,12 @@ measures them.
      - 0
      - 0
      - 633,523 um\ :sup:`2` cells
+   * - `18 <018-release-1.2.rst>`_
+     - 53a3e4d
+     - release 1.2, make signoff from a clean checkout, PASS for 1.0, 1.1 and the 90 MHz grade
+     - +1.33 func ss, +0.84 shift ss (11.111 ns)
+     - 0
+     - +0.086 at ff
+     - 0
+     - 0
+     - 633,523 um\ :sup:`2` cells

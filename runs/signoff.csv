@@ -16,6 +16,23 @@ pkd,setup_slack_ns,2.15931
 pkd,synth_cells,35044
 pkd,timed_endpoints,47603
 pkd,wire_length_um,4.48911e+06
+pkd_90,bench_acq_samples_per_cycle,16
+pkd_90,bench_lost_words,0
+pkd_90,bench_rd_latency_cycles,3
+pkd_90,bench_rd_words_per_cycle,1
+pkd_90,cell_area_um2,633523
+pkd_90,core_area_um2,5.79981e+06
+pkd_90,die_area_um2,5.90507e+06
+pkd_90,excepted_endpoints,5226
+pkd_90,exceptions,18
+pkd_90,hold_slack_ns,0.085703
+pkd_90,max_delays_ns,11.111
+pkd_90,period_ns,11.111
+pkd_90,power_mw,127.346
+pkd_90,setup_slack_ns,0.838367
+pkd_90,synth_cells,36884
+pkd_90,timed_endpoints,47423
+pkd_90,wire_length_um,4.38959e+06
 pkd_eco,bench_acq_samples_per_cycle,16
 pkd_eco,bench_lost_words,0
 pkd_eco,bench_rd_latency_cycles,3

@@ -117,8 +117,11 @@ either value (run 16).
 
 ## Release 1.2, the 90 MHz grade
 
-Release 1.2 (`pkd_90`) runs `clk_acq` at 90 MHz (11.111 ns) with the function
-of release 1.1, cycle for cycle. It is built from 1.1's patched sources with
+Release 1.2 (`pkd_90`) is commit 53a3e4d. It runs `clk_acq` at 90 MHz
+(11.111 ns) with the function of release 1.1, cycle for cycle. Run 18, a
+`make signoff` from a clean checkout of that commit, rebuilt 1.0 and 1.1 to
+their released final DEFs and the grade to the layout of run 17, and all
+three configurations end `SIGNOFF PASS` with the own checks passing. It is built from 1.1's patched sources with
 no RTL of its own, and laid out anew by the scripts of 1.0 in the outline,
 pins, pin order and supply pins of 1.0, with its own constraints
 (`constraints/pkd_90_*.sdc`), design file, flow settings
@@ -144,7 +147,7 @@ extraction unless the flow's is named.
 | Static IR drop | 3% per rail | 0.244% (4.4 mV) at 127.3 mW, of which the macros' 59.9 mW is an estimate | 17 |
 | DRC, LVS, antennas | clean | no DRC marker, LVS clean, no antenna violation | 17 |
 | Outline, pins, LEF | those of 1.0 | frozen ports, pins, pin order and outline pass; LEF equal to 1.0's, supply pins included, antenna figures apart | 17 |
-| Cells, utilization | ceiling 72,000; 46% at the floorplan | 36,892 in synthesis; 46.10% at the floorplan, 50.17% routed | 17 |
+| Cells, utilization | ceiling 72,000; 46% at the floorplan | 36,884 in the synthesized netlist; 46.10% at the floorplan, 50.17% routed | 17, 18 |
 | Throughput and readout | 16 samples a cycle, one word a cycle, latency at most 4 | 16, no word lost; 1 word a cycle, latency 3 | workload run at 11.111 ns, 17 |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 98.79 / 98.38% | 17 |
 
