@@ -328,6 +328,21 @@ include flow/checks.mk
 # views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0, and
 # the 90 MHz grade after 1.1.
 SIGNOFF_OUT := build/signoff/pkd
+
+# Only SIGNOFF PASS is signed off. An open item on the pending list also exits 0, so the verdict of
+# the run's report is read, and a missing or unreadable report fails.
+signoff_verdict = python3 -c 'import json, sys; verdict = json.load(open("$(1)/report.json"))["verdict"]; \
+	print("$(1): SIGNOFF " + verdict); sys.exit(verdict != "PASS")'
+
+# a report whose verdict is OPEN, written here, and a folder without a report
+.PHONY: signoff-verdict-bad-case
+signoff-verdict-bad-case:
+	@rm -rf $(REPORT_DIR)/signoff_open $(REPORT_DIR)/signoff_missing
+	@mkdir -p $(REPORT_DIR)/signoff_open $(REPORT_DIR)/signoff_missing
+	@echo '{"name": "pkd", "verdict": "OPEN"}' > $(REPORT_DIR)/signoff_open/report.json
+	@! $(call signoff_verdict,$(REPORT_DIR)/signoff_open) > /dev/null
+	@! $(call signoff_verdict,$(REPORT_DIR)/signoff_missing) > /dev/null 2>&1
+	@echo "sign-off verdict bad case: an OPEN verdict and a missing report refused, as they must"
 # --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -335,11 +350,13 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/pkd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory -k check-utilization check-clocks check-scan-shift CHECK_STAGE=$(FINAL_STAGE) \
 		CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE)_%.spef || status=1; \
 	$(MAKE) --no-print-directory check-clocks CHECK_STAGE=$(FINAL_STAGE) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/@.spef \
 		CLOCKS_NAME=$(FINAL_STAGE)_clocks_signoff_parasitics || status=1; \
 	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-verdict-bad-case || status=1; \
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \

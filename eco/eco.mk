@@ -116,6 +116,7 @@ eco-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	signoff run signoff/pkd_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_verdict,$(ECO_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-clocks-bad-case || status=1; \

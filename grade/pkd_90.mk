@@ -112,6 +112,7 @@ grade-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	signoff run signoff/pkd_90.toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_verdict,$(GRADE_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-sim || status=1; \
 	exit $$status
