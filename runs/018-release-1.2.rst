@@ -59,3 +59,9 @@ grade, which plants no fault of its own (1.0's planted crossing fault runs
 in 1.0's sign-off), and ``frozen`` holds the grade's ports, pins, pin order
 and outline only, since its placement is its own. Macro timing and power
 remain estimates.
+
+After the run, ``make signoff`` was made to read the verdict of each
+configuration's report and fail unless it is ``PASS`` (an open item on the
+pending list also exits 0), with an OPEN report and a missing one as its bad
+cases. The three verdicts of this run read ``PASS`` that way. The run was
+not repeated for that change, which touches no build step.

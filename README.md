@@ -111,9 +111,9 @@ change to the design, the patch or the scripts. Closed in this release: the clip
 flags, specified and reviewed, built without moving a 1.0 cell. Still open
 in 1.1, besides the items of 1.0: the patched bench fails its restart run in
 the four-state simulator (it passes in Verilator, which the sign-off runs),
-the new word-flag path is the worst setup path at ss (+1.14 ns), and the
+the new word-flag path is the worst setup path at ss (+1.14 ns), the
 bench holds one read around each flag set to one where the interface allows
-either value (run 16).
+either value (run 16), and 1.1 has no layout picture of its own.
 
 ## Release 1.2, the 90 MHz grade
 
@@ -129,8 +129,8 @@ pins, pin order and supply pins of 1.0, with its own constraints
 (`signoff/pkd_90.toml`, limits `signoff/pkd_90.limits.toml`). The plan's
 section on release 1.2 gives the budgets and settings, and the integration
 notes what the grade changes for the chip. The figures below are from run
-17 at commit 9fffdba (see [runs/](runs/runs.rst)), on the sign-off's
-extraction unless the flow's is named.
+17 at commit 9fffdba (see [runs/](runs/runs.rst)), which run 18 gave again,
+on the sign-off's extraction unless the flow's is named.
 
 ![Routed 90 MHz grade](doc/images/routed_90.png)
 
@@ -169,8 +169,6 @@ Still open in the grade:
 - 914 hold cells are timed in shift only, as 858 are in 1.1.
 - The `rst_acq_n` order of the count copies keeps 8.9 ns at 50 MHz `clk_rd`,
   from 26.7 ns at 75 MHz, by the plan's count of edges.
-- 1.1 has no layout picture of its own; the pictures of 1.0 and of the grade
-  are committed.
 
 ## Layout of the repository
 
@@ -223,7 +221,7 @@ design, bench, mutants and coverage on it, with the four-state check and the
 white-box run of the copy. Last, it runs the sign-off's lock, design and
 bench checks on the 90 MHz grade, whose bench runs at 11.111 ns, the grade's
 flow through scan stitching with its floorplan and scan check, and
-`signoff run --early` on that placement. It takes about 17 minutes. `.ci/run` first checks that the tools of
+`signoff run --early` on that placement. It took 16 to 20 minutes at the last landings. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
