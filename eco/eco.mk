@@ -5,7 +5,10 @@
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCH := eco/pkd-1.1.patch
-ECO_COPIED := rtl tb model tests design.json Makefile tools flow constraints eco grade
+ECO_COPIED := rtl tb model tests design.json
+# make files that the simulations of the copy run from, linked and not copied, so that an edit to a
+# flow script or a make file leaves the copy alone, also while a sign-off of release 1.1 reads it
+ECO_LINKED := Makefile tools flow constraints eco grade lp
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_START := build/pkd/18_eco_shift
 ECO_FINAL_STAGE := 21_eco_shift
@@ -14,14 +17,19 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES='$(ECO_RT
 .PHONY: eco-source eco-synth eco-route eco-gds eco-views eco
 eco-source:
 	@$(ECO_MAKE) $(ECO_SOURCE)/patched
+	@for name in $(ECO_LINKED); do ln -sfn $(CURDIR)/$$name $(ECO_SOURCE)/$$name || exit 1; done
+	@$(ECO_MAKE) $(ECO_DIR)/design.json
 
-$(ECO_SOURCE)/patched: $$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort) flow/eco_design.py,)
+# the copy depends on the patch and the files that it copies, and on nothing else
+$(ECO_SOURCE)/patched: $$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort),)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 flow/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --output $(ECO_DIR)/design.json
 	touch $@
+
+$(ECO_DIR)/design.json: $$(call stamp,$(ECO_SOURCE)/patched $(ECO_SOURCE)/design.json flow/eco_design.py,)
+	python3 flow/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --output $@
 
 eco-synth: eco-source
 	@$(ECO_MAKE) $(ECO_DIR)/views/$(SRAM).lef
