@@ -46,7 +46,12 @@ stamp = $(shell mkdir -p $(BUILD_DIR)/stamps; \
 # a build's own flow settings, sourced by flow/load.tcl; none for release 1.0
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
-stage_inputs = flow/load.tcl flow/$(1).tcl $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF) $(FLOW_SETTINGS)
+
+# a build's own folder of stage scripts, each of which takes the place of the one of its name in flow/;
+# none for releases 1.0 to 1.2
+FLOW_OWN ?=
+stage_script = $(firstword $(if $(FLOW_OWN),$(wildcard $(FLOW_OWN)/$(1).tcl)) flow/$(1).tcl)
+stage_inputs = flow/load.tcl $(call stage_script,$(1)) $(SDC_FUNC) $(SRAM_LIB) $(SRAM_LEF) $(FLOW_SETTINGS)
 
 run_stages = for target in $(1); do $(MAKE) --no-print-directory $(BUILD_DIR)/$$target.odb || exit 1; done
 
@@ -86,20 +91,21 @@ $(NETLIST): $$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_LIB) $
 	@grep -E '^(cells|area|registers) ' $(LOG_DIR)/synth.log
 
 $(BUILD_DIR)/1_floorplan.odb: $$(call stamp,$(NETLIST) $$(call stage_inputs,floorplan) $(TECH_LEF) $(CELL_LEF),$(PNR_VERSION))
-	$(PNR) flow/floorplan.tcl > $(LOG_DIR)/1_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/1_floorplan.log; exit 1; }
+	$(PNR) $(call stage_script,floorplan) > $(LOG_DIR)/1_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/1_floorplan.log; exit 1; }
 
 $(BUILD_DIR)/10_cts_trial.odb: $$(call stamp,$(BUILD_DIR)/9_place_detail.odb $$(call stage_inputs,cts_trial) $(LIB_TYPICAL) $(LIB_FAST),$(PNR_VERSION) $(CTS_TRIAL_OPTIONS))
-	CTS_TRIAL_OPTIONS='$(CTS_TRIAL_OPTIONS)' $(PNR) flow/cts_trial.tcl > $(LOG_DIR)/10_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts_trial.log; exit 1; }
+	CTS_TRIAL_OPTIONS='$(CTS_TRIAL_OPTIONS)' $(PNR) $(call stage_script,cts_trial) > $(LOG_DIR)/10_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts_trial.log; exit 1; }
 
 # flow/cts.tcl sources the other parts in this order
-CTS_PARTS := flow/cts_leaves.tcl flow/cts_trunk.tcl flow/cts_trees.tcl flow/cts_scan_feed.tcl flow/cts_reports.tcl
+CTS_PARTS := flow/cts_leaves.tcl flow/cts_trunk.tcl flow/cts_trees.tcl flow/cts_scan_feed.tcl flow/cts_reports.tcl \
+	$(if $(FLOW_OWN),$(wildcard $(FLOW_OWN)/cts_*.tcl))
 $(BUILD_DIR)/10_cts.odb: $$(call stamp,$(BUILD_DIR)/9_place_detail.odb $$(call stage_inputs,cts) $(CTS_PARTS) $(SDC_SHIFT) $(LIB_TYPICAL) $(LIB_FAST),$(PNR_VERSION))
-	$(PNR) flow/cts.tcl > $(LOG_DIR)/10_cts.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts.log; exit 1; }
+	$(PNR) $(call stage_script,cts) > $(LOG_DIR)/10_cts.log 2>&1 || { tail -20 $(LOG_DIR)/10_cts.log; exit 1; }
 
 # the other stages follow one pattern: previous database, stage, script, and any further inputs
 define layout_stage
 $(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $$$$(call stage_inputs,$(3)) $(4),$(PNR_VERSION))
-	$$(PNR) flow/$(3).tcl > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
+	$$(PNR) $$(call stage_script,$(3)) > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
 endef
 CORNER_LIBS := $(LIB_TYPICAL) $(LIB_FAST)
 $(eval $(call layout_stage,1_floorplan,2_macros,macros))
@@ -132,12 +138,12 @@ $(eval $(call extraction,18_eco_shift))
 
 # clk_acq skew trim on the routed database with its parasitics at ss
 $(BUILD_DIR)/16_eco_skew.odb: $$(call stamp,$(BUILD_DIR)/15_fill.odb $(BUILD_DIR)/15_fill_ss.spef $$(call stage_inputs,eco_skew),$(PNR_VERSION))
-	ECO_FROM=15_fill ECO_STAGE=16_eco_skew $(PNR) flow/eco_skew.tcl > $(LOG_DIR)/16_eco_skew.log 2>&1 || { tail -20 $(LOG_DIR)/16_eco_skew.log; exit 1; }
+	ECO_FROM=15_fill ECO_STAGE=16_eco_skew $(PNR) $(call stage_script,eco_skew) > $(LOG_DIR)/16_eco_skew.log 2>&1 || { tail -20 $(LOG_DIR)/16_eco_skew.log; exit 1; }
 
 # hold repair on the routed database with its extracted parasitics, one mode a stage
 define eco_stage
 $(BUILD_DIR)/$(2).odb: $$$$(call stamp,$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1)_ss.spef $(BUILD_DIR)/$(1)_tt.spef $(BUILD_DIR)/$(1)_ff.spef $$$$(call stage_inputs,eco) $(CORNER_LIBS) $(SDC_SHIFT),$(PNR_VERSION) $(3))
-	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) $$(PNR) flow/eco.tcl > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
+	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) $$(PNR) $$(call stage_script,eco) > $$(LOG_DIR)/$(2).log 2>&1 || { tail -20 $$(LOG_DIR)/$(2).log; exit 1; }
 endef
 $(eval $(call eco_stage,16_eco_skew,17_eco_func,func))
 $(eval $(call eco_stage,17_eco_func,18_eco_shift,shift))
@@ -315,9 +321,8 @@ ci:
 	@$(MAKE) --no-print-directory unit-sim
 	@$(MAKE) --no-print-directory xcheck-sim
 	@$(MAKE) --no-print-directory deposit-sim
-	@$(MAKE) --no-print-directory eco-ci
-	@$(MAKE) --no-print-directory eco-sim
-	@$(MAKE) --no-print-directory grade-ci
+	@$(MAKE) --no-print-directory lp-ci
+	@$(MAKE) --no-print-directory lp-sim
 include flow/checks.mk
 
 # The whole layout from a clean checkout to GDS and the hand-off views, then the sign-off and the
@@ -325,8 +330,8 @@ include flow/checks.mk
 # judged by make views on the same database. Skew and insertion delay are read a second time on
 # the sign-off's own extraction. Every step runs even when one before it failed, and the target
 # fails if any did. The sign-off's reports stay in its own folder, so the hand-off is what make
-# views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0, and
-# the 90 MHz grade after 1.1.
+# views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0, the
+# 90 MHz grade after 1.1, and the power revision after the grade.
 SIGNOFF_OUT := build/signoff/pkd
 
 # Only SIGNOFF PASS is signed off. An open item on the pending list also exits 0, so the verdict of
@@ -360,6 +365,7 @@ signoff:
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 # layout picture of the routed design, committed as doc/images/routed.png
@@ -369,3 +375,5 @@ picture-routed: gds
 include tools/check_tools.mk
 include eco/eco.mk
 include grade/pkd_90.mk
+include lp/pkd_lp.mk
+include tools/lp_equivalence.mk

@@ -129,7 +129,16 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-clocks-bad-case || status=1; \
 	$(MAKE) --no-print-directory eco-sim || status=1; \
+	$(MAKE) --no-print-directory eco-pictures || status=1; \
 	exit $$status
+
+# layout pictures of release 1.1 from its final database, committed as doc/images/placed_1.1.png and
+# routed_1.1.png
+.PHONY: eco-pictures
+eco-pictures:
+	python3 flow/picture.py --def $(ECO_DIR)/$(ECO_FINAL_STAGE).def --lef $(CELL_LEF) $(ECO_DIR)/views/$(SRAM).lef \
+		--output $(ECO_DIR)/placed.png --width 640
+	$(PYTHON_EXE) flow/picture_routed.py --gds $(ECO_DIR)/$(DESIGN_TOP).gds --output $(ECO_DIR)/routed.png --width 800
 
 # bench, mutants and coverage of the patched sources, for make ci
 eco-ci: eco-source

@@ -8,6 +8,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--spares", action="store_true", help="mark each spare cluster with a black square")
 args = parser.parse_args()
 
 # colours by unit, first match wins
@@ -47,6 +48,7 @@ colours = [[[0.0, 0.0, 0.0] for _ in range(args.width)] for _ in range(height)]
 section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", re.S)
 macros = []
+spares = []
 for name, master, x, y, orient in pattern.findall(section):
     width, tall = sizes.get(master, (0.0, 0.0))
     if orient in ("E", "W", "FE", "FW"):
@@ -58,6 +60,8 @@ for name, master, x, y, orient in pattern.findall(section):
         continue
     if "TAP" in master.upper() or "FILL" in master.upper() or "DECAP" in master.upper():
         continue
+    if args.spares and re.match(r"spare_\d+_flop$", name):
+        spares.append((int(x) / units - die[0], int(y) / units - die[1]))
     colour = next((value for key, value in UNITS if name.replace("\\", "").startswith(key)), OTHER)
     column = min(args.width - 1, int((left + width / 2) * scale))
     row = min(height - 1, int((bottom + tall / 2) * scale))
@@ -80,6 +84,11 @@ for left, bottom, width, tall in macros:
     for row in range(int(bottom * scale), min(height, int((bottom + tall) * scale))):
         for column in range(int(left * scale), min(args.width, int((left + width) * scale))):
             pixels[row][column] = MACRO
+
+for left, bottom in spares:
+    for row in range(max(0, int(bottom * scale) - 2), min(height, int(bottom * scale) + 3)):
+        for column in range(max(0, int(left * scale) - 2), min(args.width, int(left * scale) + 3)):
+            pixels[row][column] = (0, 0, 0)
 
 # png rows run from the top, the layout from the bottom
 raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel) for row in reversed(range(height)))
