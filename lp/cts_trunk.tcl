@@ -29,13 +29,14 @@ place_cell $driver $west $trunk_y
 set feed [new_clock_net clk_acq_trunk]
 [$driver findITerm Y] connect $feed
 
-# taps of at most 35 register leaf drivers and 120 um from the west, so that the trees below come
-# out about equally deep and the dense table region gets narrow taps
+# taps of at most 38 register leaf drivers and 120 um from the west, so that the trees below come
+# out about equally deep and the dense table region gets narrow taps; 35 in release 1.0, but the
+# revision's clock gates add leaf drivers, and 59 taps put 0.53 to 0.55 ns edges on the trunk at ss
 set shares {}
 set share {}
 set registers [lmap leaf $leaves(clk_acq) { expr {$leaf in $macro_leaves(clk_acq) ? [continue] : $leaf} }]
 foreach entry [lsort -integer -index 1 [lmap leaf $registers { list $leaf [lindex [$leaf getLocation] 0] }]] {
-    if {[llength $share] >= 35 || ([llength $share] && [lindex $entry 1] - [lindex $share 0 1] > 120 * $dbu)} {
+    if {[llength $share] >= 38 || ([llength $share] && [lindex $entry 1] - [lindex $share 0 1] > 120 * $dbu)} {
         lappend shares $share
         set share {}
     }
@@ -61,15 +62,15 @@ foreach entry [lsort -integer -index 0 [lmap share $shares { list [lindex $share
 set shares $sorted
 
 # The halves meet where their loads, wire at 0.215 fF/um and 3 fF a tap, come out equal, the east
-# half's counted a fifth heavier: its inverter hangs on the feed itself, and with the revision's
-# 37 taps on it the sign-off read a 0.527 ns edge at ss against the 0.5 ns limit.
+# half's counted 5% heavier, because its inverter hangs on the feed itself and its far taps were
+# the slower ones.
 set east [lindex $spots end]
 set middle [expr {($west + $east) / 2}]
 set balance Inf
 for {set count 1} {$count < [llength $spots]} {incr count} {
     set x [expr {([lindex $spots $count-1] + [lindex $spots $count]) / 2}]
     set west_load [expr {0.215 * ($x - $west) / $dbu + 3.0 * $count}]
-    set east_load [expr {1.2 * (0.215 * ($east - $x) / $dbu + 3.0 * ([llength $spots] - $count))}]
+    set east_load [expr {1.05 * (0.215 * ($east - $x) / $dbu + 3.0 * ([llength $spots] - $count))}]
     if {abs($west_load - $east_load) < $balance} {
         set balance [expr {abs($west_load - $east_load)}]
         set middle $x

@@ -132,6 +132,25 @@ lp-power-split:
 lp-sim: lp-source
 	$(MAKE) --no-print-directory -C $(LP_SOURCE) xcheck-sim deposit-sim THREADS=$(THREADS)
 
+# The revision's sign-off passes, or is open on the power goal alone, which the pending list holds
+# with its best figure; any other open or failed item, or a missing report, fails.
+lp_verdict = python3 flow/open_items.py $(1) --allow goals:power_mw
+
+# an OPEN report with the power goal and the trunk slew open, which must fail, and one with the
+# power goal alone, which passes
+.PHONY: lp-verdict-bad-case
+lp-verdict-bad-case:
+	@rm -rf $(LP_DIR)/reports/verdict_open $(LP_DIR)/reports/verdict_power
+	@mkdir -p $(LP_DIR)/reports/verdict_open $(LP_DIR)/reports/verdict_power
+	@echo '{"verdict": "OPEN", "checks": {"goals": {"items": [{"name": "power_mw", "status": "fail"}]}, "electrical": {"items": [{"name": "slew/func/ss_100C_1v60", "status": "fail"}]}}}' \
+		> $(LP_DIR)/reports/verdict_open/report.json
+	@echo '{"verdict": "OPEN", "checks": {"goals": {"items": [{"name": "power_mw", "status": "fail"}]}, "electrical": {"items": [{"name": "slew/func/ss_100C_1v60", "status": "pass"}]}}}' \
+		> $(LP_DIR)/reports/verdict_power/report.json
+	@! $(call lp_verdict,$(LP_DIR)/reports/verdict_open) > $(LP_DIR)/reports/verdict_open.txt
+	@grep -q 'SIGNOFF OPEN; electrical:slew/func/ss_100C_1v60 not passed$$' $(LP_DIR)/reports/verdict_open.txt
+	@$(call lp_verdict,$(LP_DIR)/reports/verdict_power) > /dev/null
+	@echo "revision verdict bad case: an open slew item refused and the open power goal alone let pass, as they must"
+
 # The project's own checks on the revision's final database, as for the grade, with the spares and
 # the proof of the revision's RTL against 1.1's.
 LP_SIGNOFF_OUT := build/signoff/pkd_lp
@@ -157,7 +176,8 @@ lp-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lp-views || status=1; \
 	signoff run signoff/pkd_lp.toml -j $(THREADS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(call signoff_verdict,$(LP_SIGNOFF_OUT)) || status=1; \
+	$(call lp_verdict,$(LP_SIGNOFF_OUT)) || status=1; \
+	$(MAKE) --no-print-directory lp-verdict-bad-case || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(MAKE) --no-print-directory lp-sim || status=1; \
 	$(MAKE) --no-print-directory lp-pictures || status=1; \
