@@ -127,10 +127,14 @@ lp-power-split:
 		$(PNR) flow/power_split.tcl > $(LP_DIR)/logs/power_split_1.3.log 2>&1 || { tail -20 $(LP_DIR)/logs/power_split_1.3.log; exit 1; }
 	@cat $(LP_DIR)/reports/power_split_1.1.txt $(LP_DIR)/reports/power_split_1.3.txt
 
-# the four-state check and the white-box count run on the revision's sources
+# The four-state check and the white-box count run on the revision's sources. The wrap-flag faults
+# of the white-box run's bad cases are written again for the revision's router, whose counts and
+# wrap flags stand in processes of their own.
+LP_DEPOSIT_BAD := deposit_bad_gray:level.3.count.reads lp_deposit_bad_wrap2:level.2.wrap.flag.set \
+	lp_deposit_bad_wrap5:level.5.wrap.flag.set
 .PHONY: lp-sim
 lp-sim: lp-source
-	$(MAKE) --no-print-directory -C $(LP_SOURCE) xcheck-sim deposit-sim THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(LP_SOURCE) xcheck-sim deposit-sim THREADS=$(THREADS) DEPOSIT_BAD='$(LP_DEPOSIT_BAD)'
 
 # The revision's sign-off passes, or is open on the power goal alone, which the pending list holds
 # with its best figure; any other open or failed item, or a missing report, fails.
