@@ -23,7 +23,7 @@ OUTPUT_PINS = {("inv_a", "Y"), ("inv_b", "Y"), ("buf", "X"), ("nand", "Y"), ("no
 CLOCK_DRIVERS = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|sdlclkp)_")
 
 UNITS = re.compile(r"UNITS DISTANCE MICRONS (\d+) ;")
-COMPONENT = re.compile(r"- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) \w+ ;$")
+COMPONENT = re.compile(r"- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (?:PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) \w+| \+ UNPLACED)? ;$")
 SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 TERM = re.compile(r"\( (\S+) (\S+) \)")
 
@@ -58,7 +58,8 @@ def read_def(path):
                 raise Failure(f"{path}:{number}: component line not understood: {line}")
             name, master, x, y = match.groups()
             masters[name] = master
-            places[name] = (int(x), int(y))
+            if x is not None:
+                places[name] = (int(x), int(y))
         elif section == "NETS":
             statement = f"{statement} {line}" if statement else line
             if statement.endswith(";"):
@@ -110,6 +111,9 @@ def check_clusters(dbu, masters, places, nets, expected):
         if clock is None or not nets[clock][1] or len(drivers) != 1 or \
                 not CLOCK_DRIVERS.match(masters.get(drivers[0].replace("\\", ""), masters.get(drivers[0], ""))):
             faults.append(f"{cells['flop']}/CLK is on no leaf of a clock tree")
+            continue
+        if cells["flop"] not in places:
+            faults.append(f"{cells['flop']} is not placed")
             continue
         x, y = places[cells["flop"]]
         rows.append((index, x / dbu, y / dbu, drivers[0].replace("\\", ""), clock))
