@@ -260,7 +260,7 @@ def check_chains(check, design, lef):
             if inst is None or inst == "PIN" or inst in flops:
                 return (inst, pin) if not inverted else ("inverted", inst)
             master = design.components[inst][0]
-            if re.search(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)_\d+$", master):
+            if re.search(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)_\d+$", master):
                 inverted ^= bool(re.search(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$", master))
                 net = pin_net.get((inst, "A"))
             elif re.search(r"__dlxtn_", master):

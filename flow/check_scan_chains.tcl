@@ -40,7 +40,7 @@ proc scan_source {net} {
         } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
             set inverted [expr {!$inverted}]
             set net [[$inst findITerm A] getNet]
-        } elseif {[regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master]} {
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             error "scan path to $start passes [$inst getName] ($master)"

@@ -128,6 +128,7 @@ foreach clock [expr {$modelled ? {clk_acq clk_rd clk_ring} : {}}] {
 # units: a named cell belongs to the unit of its name; a cell of synthesis or layout with a number
 # for a name belongs to the unit of the first named register or port that it drives
 proc unit_of_name {name} {
+    if {[string match spare_* $name]} { return spares }
     if {[regexp {^(u_[a-z_]+(\[\d+\])?)(\.u_[a-z_]+(\d+)?)?} $name -> unit]} { return $unit }
     if {[regexp {^(pt|cor|smp)_[a-z_]+} $name match]} { return "ports [lindex [split $match _] 0]" }
     return ""

@@ -171,8 +171,10 @@ lp-checks: lp-source
 	$(MAKE) --no-print-directory lp-lef || status=1; \
 	$(MAKE) --no-print-directory grade-lef-bad-case GRADE_LEF=$(LP_LEF) GRADE_DIR=$(LP_DIR) || status=1; \
 	$(MAKE) --no-print-directory lp-spares lp-spares-bad-case || status=1; \
-	$(MAKE) --no-print-directory lp-stage-slack > /dev/null || status=1; \
-	$(MAKE) --no-print-directory lp-power-split > /dev/null || status=1; \
+	$(MAKE) --no-print-directory lp-stage-slack > $(LP_DIR)/reports/stage_slack.log 2>&1 \
+		|| { tail -5 $(LP_DIR)/reports/stage_slack.log; status=1; }; \
+	$(MAKE) --no-print-directory lp-power-split > $(LP_DIR)/reports/power_split.log 2>&1 \
+		|| { tail -5 $(LP_DIR)/reports/power_split.log; status=1; }; \
 	$(MAKE) --no-print-directory lp-equivalence-bad-case || status=1; \
 	exit $$status
 
