@@ -255,7 +255,10 @@ foreach clock {clk_acq clk_rd clk_ring} {
         foreach size {16 8 4 2 1} {
             $pad swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
             set mean [shift_mean $clock]
-            if {$mean < $shift_target + 0.02 && abs($shift_target - $mean) < [lindex $best 0]} {
+            # A pad may pass the latest tree by up to 0.1 ns, half a pad. On the revision's trees the
+            # clk_rd tree was 0.165 ns early in shift, no size came within 0.02 ns, and the sign-off
+            # read 0.601 ns of scan_clk skew against the 0.6 ns goal.
+            if {$mean < $shift_target + 0.1 && abs($shift_target - $mean) < [lindex $best 0]} {
                 set best [list [expr {abs($shift_target - $mean)}] sky130_fd_sc_hd__clkbuf_$size]
             }
         }
