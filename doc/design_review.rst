@@ -368,3 +368,92 @@ within the 15 ns that the interface gives.
      - ``make signoff`` on all three configurations. Run 18: ``SIGNOFF
        PASS`` on ``pkd``, ``pkd_eco`` and ``pkd_90`` with no pending row,
        and the final DEFs of 1.0 and 1.1 as released. Passed.
+
+Release 1.3, the power revision
+-------------------------------
+
+The plan and limits of the power revision were given an independent review in
+the same way, hunting what breaks in ordinary operation, at mode changes and
+against the budgets. Its figures are estimates from the documents and run
+records; no flow was run for them. The fixes are in the plan's section on
+release 1.3. The review found two things to close: an exception on the D pins
+of scan flops in shift, since ``scan_en`` selects the scan input and capture
+pulses come one clock at a time, and the comparison of the revision's power
+with 1.1's, which is read on the same workload with the same start-up and
+frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - L1
+     - The tree levers first named (the trunk's wide rule, smaller leaf
+       drivers, fewer copies of the leaf gates) raise ``clk_acq`` insertion
+       and clock slew where 1.0 closed with 0.15 ns and 13 ps to spare
+       (3.35 ns at ss, 137 ps at tt). A coarser gate above the leaf gates adds
+       about 0.41 ns at ss, 3.76 ns in all. The trunk's net takes about
+       0.1 mW.
+     - high
+     - The wide rule stays. A new gate replaces a leaf gate and never nests,
+       the output registers stay ungated, and every tree change keeps
+       3.35 ns at ss and 140 ps at tt.
+     - The project's clock check on both extractions and the sign-off's
+       clock slew, run 20: ``clk_acq`` insertion at ss 3.322 ns on the
+       flow's extraction, clock slew at tt 132.2 ps. 31 new gates, none
+       behind another, output registers ungated. Every cheaper tree that was
+       tried raised the insertion at the tree stage by 0.06 to 0.24 ns and
+       was not kept (run 19). Passed. The power goal stays open.
+   * - L2
+     - The 858 hold cells that only shift asks for save no power at this
+       workload: 673 sit on ``clk_ring`` to ``clk_acq`` configuration bits,
+       static once the frame loads, and 181 on Gray counts. An exception in
+       ``constraints/pkd_shift.sdc`` would change the hold stages of 1.0 and
+       break its rebuild byte for byte.
+     - medium
+     - The exception would be an area item, in the revision's own shift
+       constraints, narrowed and proven. The levers come from the power
+       split.
+     - The split of run 19 puts hold and delay cells at 0.45 mW of 1.1's
+       109.7 mW. No exception was written, so the revision's shift
+       constraints are those of 1.0, and 1.0's final DEF is rebuilt byte for
+       byte in run 20. Passed.
+   * - L3
+     - A spare flop with its clock pin tied off fails the project's clock
+       check (register clock pins reached by no clock), the shift-tree check
+       of the hand-off views and the sign-off's ``constrained`` check. A spare
+       scan flop fails the floorplan and scan check (scan flops on no chain).
+     - high
+     - Spare flops are non-scan, placed after the scan swap, clocked from a
+       leaf of their local domain, with data and reset tied.
+     - 96 spare ``dfrtp_1``, each on a clock leaf with data and reset
+       tied (``flow/spare_list.py`` and its two bad cases). Run 20: the
+       floorplan and scan check, the clock check, the hand-off's shift-tree
+       check and the sign-off's ``constrained`` check pass on ``pkd_lp``.
+       Passed.
+   * - L4
+     - The locked testbench lets count and handshake mutants survive (0, 90,
+       92, 30, 97), so an enable that broke one of those registers would pass
+       it, and the sign-off's equivalence compares with the revision's own
+       RTL, not 1.1's.
+     - high
+     - Each RTL hunk is proven equal to 1.1's patched RTL, combinationally or
+       by a sequential proof, or dropped.
+     - ``make lp-equivalence``: equivalent, from the resets in functional
+       mode; the copy with a trim gate held shut is found not equal at
+       ``cor_data[104]``. No hunk needed a sequential proof and none was
+       dropped. Passed, in run 20 too.
+   * - L5
+     - A fourth testbench build with its mutants and coverage, a fourth flow
+       to global placement and its early check would take CI to about
+       40 minutes.
+     - medium
+     - The revision's bench takes the place of 1.1's in CI where the sources
+       differ. 1.1's and the grade's stay in ``make signoff``.
+     - ``.ci/run`` from a clean clone of becfd2f with an empty HOME
+       passed in 1,204 s (20.1 minutes), with the revision's bench, mutants and coverage
+       in place of 1.1's and without the grade's part. Passed.

@@ -819,6 +819,241 @@ that of 1.0. The mutants and coverage are left out because the grade has no
 RTL of its own, and the full function checks of the sign-off on ``pkd_90``
 run in ``make signoff`` (case G5).
 
+Release 1.3: the power revision
+-------------------------------
+
+Release 1.3 is a revision of the 75 MHz block, ``pkd_lp``, for the next
+tape-out. Its function is that of release 1.1, cycle for cycle, and its
+clocks, modes, ports, scan chains, macros and limits are those of ``pkd``,
+with one goal more: the sign-off's power figure at the workload of the
+testbench at most 104.0 mW. Release 1.1 reads 109.7 mW there. The revision
+takes the place of 1.0 on the chip with the same outline, pins and supply
+pins, and its base carries spare cells for a later metal-only change.
+
+Power split
+~~~~~~~~~~~
+
+``flow/power_split.tcl`` reads a routed database with its parasitics at tt,
+sets the activity of every pin from the sign-off's own simulation of the
+workload, and sums the power of each cell by group and by unit. The clock
+network is every buffer, inverter, mux and clock gate that a clock passes
+on its way from its pin to the registers. The register clock pins are the
+internal power that the registers spend with their data and outputs held
+still, and the rest of the registers' power stays in the registers' group.
+A cell that synthesis or the layout named by number counts with the unit of
+the first named register or port that it drives. On the database of 1.1 the
+groups add up to 85.93 mW, and with the limits' 3 mW for each macro to
+109.93 mW, 0.2% over the sign-off's 109.72 mW, which comes from the
+sign-off's own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Release 1.1 (mW)
+     - Lever
+   * - Clock network
+     - 19.68
+     - Tree slew aim and cluster size; held by the 3.35 ns insertion margin
+   * - Register clock pins
+     - 13.65
+     - Clock gates on registers that the workload clocks while they hold
+   * - Registers
+     - 3.10
+     - None
+   * - Combinational logic
+     - 4.27
+     - None
+   * - Buffers and inverters
+     - 17.02
+     - Spacing of the long transport nets, power-priced placement
+   * - Hold and delay cells
+     - 0.45
+     - None (case L2)
+   * - Macros, Liberty
+     - 27.76
+     - None
+   * - Macros, limits
+     - 24.00
+     - None
+
+The buffers and inverters are mostly the repeaters of long nets, and most of
+their power is the switching of the nets that they drive. The pass-through
+and the corrected samples, which cross the band from the west registers to
+the east ones, take 11.3 mW between them. The registers of the data path
+switch in most cycles and need their clock. The levers therefore start with
+the 2,165 flops that ``clk_acq`` clocks at full rate while they hold their
+value in at least 97% of the workload's cycles, 6.4 mW with their clock pins,
+of which the 320 flops of the ``clk_rd`` synchronizers of the level counts
+are left alone.
+
+Sources
+~~~~~~~
+
+``lp/pkd-1.3.patch`` is applied after 1.1's patch to a copy of the sources
+in ``build/pkd_lp/src``. It changes RTL alone, and each file's part opens
+with the line of the power split that called for it. Every new gate is a
+``pkd_clock_gate`` with its test enable on ``scan_en``, at the leaves beside
+the RTL's own gates and never behind one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Registers
+     - Flops
+     - Enable of the gate
+   * - ``u_router`` commit counts
+     - 190
+     - A retire or a clear of the count's level
+   * - ``u_pyramid`` table start words ``entry0`` to ``entry5``
+     - 197
+     - The start flag of the level
+   * - ``u_pyramid`` levels: ``held``
+     - 96
+     - A half word opens (level 0) or a pair completes one
+   * - ``u_pyramid`` levels 1 to 5: ``extreme``, ``word_data``, ``word_row``
+     - 285
+     - The next value differs from the held one
+   * - ``u_correct`` trims ``offset_first`` and ``offset_second``
+     - 256
+     - The next value differs from the held one
+   * - ``u_publish`` published counts and flags
+     - 241
+     - The next value differs from the held one
+
+A gate whose enable compares the next value with the held one changes no
+register in any cycle, because the register would load the value that it
+holds. The others keep the load conditions of 1.1 inside the gated process.
+``make lp-equivalence`` proves the netlist of the revision's sources equal to
+1.1's patched RTL with the equivalence checker, from the resets in
+functional mode, and ``make lp-equivalence-bad-case`` gives it a copy whose
+first trim gate is held shut, which it must find not equal (case L4). No
+hunk needed a sequential proof. The locked testbench passes on the patched
+sources, and the sign-off's mutants and coverage run on them.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are those of `Clock trees`_ with four changes, each in the
+revision's own scripts, and the trunk's wide rule is kept (case L1).
+
+- The tree builder aims at a slew of 0.2 ns at the leaf drivers, with twelve
+  of them to a cluster (``lp/cts_trees.tcl``). The leaf drivers, not the
+  registers, see that slew.
+- The revision's gates add leaf drivers, and with the taps of 1.0 (at most 35
+  leaf drivers) the ``clk_acq`` trunk carried 59 taps. The sign-off read a
+  0.527 ns edge at the far taps at ss against the 0.5 ns limit (run 19). Taps
+  now take at most 38 leaf drivers, and the east half's load counts 5%
+  heavier where the halves are split (``lp/cts_trunk.tcl``). Limits of 42 and
+  a trunk three times the track width were tried and raised the insertion
+  at the tree stage by 0.13 and 0.18 ns.
+- The tree-match ECO frees the cells that it has just held before it takes a
+  pad back (``lp/eco_skew.tcl``). On the revision's trees it reached that
+  branch, which no earlier build had, and stopped on a held cell.
+- In shift, a pad after the ``scan_clk`` feed of a tree may pass the latest
+  tree by up to 0.1 ns, half a pad, where 1.0 allowed 0.02 ns. The
+  ``clk_rd`` tree came out 0.165 ns early, no pad fitted, and the sign-off's
+  skew goal, which spans all three trees in shift, read 0.601 ns against
+  0.6 ns (run 19).
+
+Trials that made the trees cheaper all raised ``clk_acq`` insertion at ss at
+the tree stage: clusters of 16 at a slew aim of 0.25 ns by 0.06 ns, a tree
+without ``clkbuf_16`` by 0.24 ns, and gate copies of 0.045 or 0.05 pF in
+place of 0.035 by 0.09 ns. Release 1.0 closed at 3.35 ns on the flow's
+extraction, 0.28 ns over its tree-stage figure, so none of them was kept.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The placer prices power at 1% of area for 1% of power, on inputs that toggle
+at random (``lp/place_global.tcl``). The nets of the pass-through and of the
+corrected samples, repeaters included, keep twice the spacing on met3 and
+met4 (``lp/route_global.tcl``, 2,186 nets). A placement that also gave setup
+slack away for power saved nothing once routed (run 19).
+
+Spare cells
+~~~~~~~~~~~
+
+``lp/place_detail.tcl`` places 96 spare clusters after the scan chains are
+stitched. A cluster holds two ``inv_2``, a ``buf_2``, a ``nand2_2``, a
+``nor2_2``, a ``mux2_2`` and a ``dfrtp_1`` behind one ``conb_1``, whose LO
+output ties every data input and whose HI output ties the flop's
+``RESET_B``. Outputs are open. The gates and the tie cell are held from
+every repair. The flop is no scan flop and is left free for the tree
+builder, which gives it a leaf of its domain: 80 clusters in a grid over the
+band between the fences of the port registers on ``clk_acq``, and two over
+each bank in the north and south strips on ``clk_rd``, near the read
+capture. Clusters in the channels between banks gave their flops leaves and
+taps of their own. The clusters take about 0.9% of the cell area.
+
+``flow/spare_list.py`` checks every cluster of the final DEF (its cells, the
+ties, open outputs, and a clock leaf for the flop) and writes the list in the
+integration notes. Its bad cases are a copy without one spare flop and one
+whose spare nand drives a net of the design.
+
+Floorplan and hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, macro, pin, tap and grid scripts of 1.0 run unchanged, so the
+outline, pins, pin order and supply pins are those of 1.0, and
+``flow/compare_lef.py`` holds the revision's LEF abstract to 1.0's. The
+sign-off's frozen table keeps ports, pins, pin order and outline from 1.0's
+final DEF. The revision's constraints (``constraints/pkd_lp_*.sdc``) are
+those of 1.0. They carry no exception for the shift-only hold cells (case
+L2), which are area, not power.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``lp/pkd_lp.mk`` builds the revision in ``build/pkd_lp``. Each stage runs in
+a make call of its own with ``FLOW_OWN=lp``, so a script in ``lp/`` takes
+the place of the one of its name in ``flow/``, and no file that the stages
+of 1.0, 1.1 or 1.2 read changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Runs
+   * - ``make lp-source``
+     - The copy of the sources with both patches, and its design file
+   * - ``make lp-place``, ``lp-route``, ``lp-views``
+     - Synthesis through placement, the last ECO stage, and the hand-off
+   * - ``make lp-equivalence``, ``lp-equivalence-bad-case``
+     - The proof of the revision's netlist against 1.1's RTL, and the
+       broken copy that must fail
+   * - ``make lp-checks``
+     - Utilization, clocks on both extractions, scan shift, the floorplan
+       and scan rules, the LEF against 1.0's and its bad case, the spares
+       and their bad cases, the slack after every stage, the power split of
+       1.1 and of the revision, and the equivalence with its bad case
+   * - ``make lp-sim``
+     - The four-state check and the white-box count on the revision's sources
+   * - ``make lp-signoff``
+     - The hand-off views, the sign-off with ``signoff/pkd_lp.toml``, its
+       verdict, ``lp-checks``, ``lp-sim`` and the layout pictures
+   * - ``make lp-ci``
+     - The sign-off's lock, design, bench, mutants and coverage on the
+       revision's sources, its flow through scan stitching, and the early
+       check on that placement
+
+The revision's verdict may be ``SIGNOFF OPEN`` only on its power goal, which
+``signoff/pending`` lists with its best figure; ``flow/open_items.py`` fails
+on any other item that did not pass, and on a missing report.
+
+The copies of the sources under ``build/eco/src`` and ``build/pkd_lp/src``
+depend only on their patches and the files that they copy. The make files
+that their simulations run from are linked into them, so an edit to a flow
+script followed by a make call leaves a copy alone while a sign-off reads it.
+
+``make ci`` runs the revision's bench, mutants and coverage in place of
+1.1's, the revision's flow through scan stitching, its early check, and its
+four-state check and white-box count (case L5). The benches of 1.1 and of the
+grade, with 1.1's mutants and coverage, run in ``make signoff``.
+
 Verification
 ------------
 

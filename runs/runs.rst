@@ -181,3 +181,21 @@ measures them.
      - 0
      - 0
      - 633,523 um\ :sup:`2` cells
+   * - `19 <019-power-revision.rst>`_
+     - a537577 to c923fca
+     - power revision: power split, three attempts, two whole sign-offs (power, trunk slew, then skew open) and a partial one
+     - +2.09 func ss, +1.58 shift ss
+     - 0
+     - +0.094 at ff
+     - 0
+     - 0
+     - 663,674 um\ :sup:`2` cells
+   * - `20 <020-release-1.3.rst>`_
+     - c923fca
+     - release 1.3, make signoff from a clean checkout, PASS for 1.0, 1.1 and 1.2, OPEN for the revision on its power goal alone (107.54 mW)
+     - +2.09 func ss, +1.58 shift ss
+     - 0
+     - +0.094 at ff
+     - 0
+     - 0
+     - 664,117 um\ :sup:`2` cells
