@@ -44,7 +44,7 @@ proc output_term {inst} {
     lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0
 }
 
-source flow/cts_leaves.tcl
+source lp/cts_leaves.tcl
 source lp/cts_trunk.tcl
 source lp/cts_trees.tcl
 source flow/cts_scan_feed.tcl

@@ -1,12 +1,12 @@
-# Release 1.3, the power revision of the 75 MHz block: release 1.1's sources with the revision's
-# clock gates, laid out anew for less power at the same workload, inside the outline, pins and
-# supply pins of release 1.0, with spare cells for a later metal-only change. The patches change a
-# copy of the sources under build/pkd_lp/src. Every stage runs in a make call of its own with
-# BUILD_DIR set to the revision's folder, and the revision's own stage scripts in lp/ take the
-# place of those of the same name in flow/.
+# Release 1.4, the power revision of the 75 MHz block: release 1.1's sources with the revision's
+# register clock gates and a gate on each macro clock pin, laid out anew for less power at the same
+# workload, inside the outline, pins and supply pins of release 1.0, with spare cells for a later
+# metal-only change. The patches change a copy of the sources under build/pkd_lp/src. Every stage
+# runs in a make call of its own with BUILD_DIR set to the revision's folder, and the revision's own
+# stage scripts in lp/ take the place of those of the same name in flow/.
 LP_DIR := build/pkd_lp
 LP_SOURCE := $(LP_DIR)/src
-LP_PATCH := lp/pkd-1.3.patch
+LP_PATCH := lp/pkd-1.3.patch lp/pkd-1.4.patch
 LP_RTL := $(patsubst rtl/%,$(LP_SOURCE)/rtl/%,$(RTL_FILES))
 LP_SDC_FUNC := constraints/pkd_lp_func.sdc
 LP_SDC_SHIFT := constraints/pkd_lp_shift.sdc
@@ -15,7 +15,7 @@ LP_FINAL_STAGE := 18_eco_shift
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) RTL_FILES='$(LP_RTL)' SDC_FUNC=$(LP_SDC_FUNC) \
 	SDC_SHIFT=$(LP_SDC_SHIFT) FLOW_SETTINGS=$(LP_SETTINGS) FLOW_OWN=lp FINAL_STAGE=$(LP_FINAL_STAGE)
 
-# 1.1's patch and then the revision's on a copy, which depends on the patches and the files that
+# 1.1's patch and then the revision's two on a copy, which depends on the patches and the files that
 # they change, and on nothing else; the make files are linked, as for release 1.1
 .PHONY: lp-source lp-synth lp-place lp-cts lp-route lp-gds lp-views
 lp-source:
@@ -28,7 +28,7 @@ $(LP_SOURCE)/patched: $$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(shell find $(ECO_
 	mkdir -p $(LP_SOURCE)
 	cp -r $(ECO_COPIED) $(LP_SOURCE)/
 	patch -p1 -s -d $(LP_SOURCE) < $(ECO_PATCH)
-	patch -p1 -s -d $(LP_SOURCE) < $(LP_PATCH)
+	for name in $(LP_PATCH); do patch -p1 -s -d $(LP_SOURCE) < $$name || exit 1; done
 	touch $@
 
 $(LP_DIR)/design.json: $$(call stamp,$(LP_SOURCE)/patched $(LP_SOURCE)/design.json flow/eco_design.py,)
@@ -136,24 +136,19 @@ LP_DEPOSIT_BAD := deposit_bad_gray:level.3.count.reads lp_deposit_bad_wrap2:leve
 lp-sim: lp-source
 	$(MAKE) --no-print-directory -C $(LP_SOURCE) xcheck-sim deposit-sim THREADS=$(THREADS) DEPOSIT_BAD='$(LP_DEPOSIT_BAD)'
 
-# The revision's sign-off passes, or is open on the power goal alone, which the pending list holds
-# with its best figure; any other open or failed item, or a missing report, fails.
-lp_verdict = python3 flow/open_items.py $(1) --allow goals:power_mw
+# the revision's sign-off passes, with every item listed that did not
+lp_verdict = python3 flow/open_items.py $(1)
 
-# an OPEN report with the power goal and the trunk slew open, which must fail, and one with the
-# power goal alone, which passes
+# an OPEN report with the power goal alone open, which must fail
 .PHONY: lp-verdict-bad-case
 lp-verdict-bad-case:
-	@rm -rf $(LP_DIR)/reports/verdict_open $(LP_DIR)/reports/verdict_power
-	@mkdir -p $(LP_DIR)/reports/verdict_open $(LP_DIR)/reports/verdict_power
-	@echo '{"verdict": "OPEN", "checks": {"goals": {"items": [{"name": "power_mw", "status": "fail"}]}, "electrical": {"items": [{"name": "slew/func/ss_100C_1v60", "status": "fail"}]}}}' \
-		> $(LP_DIR)/reports/verdict_open/report.json
+	@rm -rf $(LP_DIR)/reports/verdict_power
+	@mkdir -p $(LP_DIR)/reports/verdict_power
 	@echo '{"verdict": "OPEN", "checks": {"goals": {"items": [{"name": "power_mw", "status": "fail"}]}, "electrical": {"items": [{"name": "slew/func/ss_100C_1v60", "status": "pass"}]}}}' \
 		> $(LP_DIR)/reports/verdict_power/report.json
-	@! $(call lp_verdict,$(LP_DIR)/reports/verdict_open) > $(LP_DIR)/reports/verdict_open.txt
-	@grep -q 'SIGNOFF OPEN; electrical:slew/func/ss_100C_1v60 not passed$$' $(LP_DIR)/reports/verdict_open.txt
-	@$(call lp_verdict,$(LP_DIR)/reports/verdict_power) > /dev/null
-	@echo "revision verdict bad case: an open slew item refused and the open power goal alone let pass, as they must"
+	@! $(call lp_verdict,$(LP_DIR)/reports/verdict_power) > $(LP_DIR)/reports/verdict_power.txt
+	@grep -q 'SIGNOFF OPEN; goals:power_mw not passed$$' $(LP_DIR)/reports/verdict_power.txt
+	@echo "revision verdict bad case: an open power goal refused, as it must"
 
 # The project's own checks on the revision's final database, as for the grade, with the spares and
 # the proof of the revision's RTL against 1.1's.
@@ -206,3 +201,19 @@ lp-pictures:
 # clock figures of the revision's integration notes
 lp-clock-table: lp-source
 	@$(LP_MAKE) clock-table CLOCK_TABLE=doc/generated/clocks_lp.rst CLOCK_RUN=$(CLOCK_RUN) CLOCK_COMMIT=$(CLOCK_COMMIT)
+
+# latest arrival at each macro clock pin and its driver, at ss, tt and ff, for a stage and its
+# parasitics (CHECK_STAGE, CHECK_SPEF as for check-clocks)
+.PHONY: macro-latency lp-macro-latency
+macro-latency:
+	@$(call need_file,$(CHECK_DB))
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@$(call corner_loop, \
+	  report=$(REPORT_DIR)/$(CHECK_STAGE)_macro_latency_$$corner.txt; rm -f $$report; \
+	  CORNER=$$corner CORNER_LIB=$$library CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_REPORT=$$report \
+	    $(call router_session,flow/macro_latency.tcl,$(LOG_DIR)/$(CHECK_STAGE)_macro_latency_$$corner.log); \
+	  tail -n 1 $$report | grep -qx end || { echo "$$report is cut short"; exit 1; }; \
+	  grep '^domain' $$report | sed "s/^/$$corner /";)
+
+lp-macro-latency: lp-source
+	@$(LP_MAKE) macro-latency CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(CHECK_SPEF)
