@@ -1,5 +1,11 @@
 source flow/load.tcl
 
+# the limits' fixed power a macro, which the sign-off adds to the Liberty's
+set macro_limit_mw [expr {[info exists ::env(POWER_MACRO_MW)] ? $::env(POWER_MACRO_MW) : ""}]
+if {![string is double -strict $macro_limit_mw]} {
+    error "POWER_MACRO_MW is '$macro_limit_mw', not a figure in mW"
+}
+
 # power at tt on a stage's database, with the switching activity of a simulated workload, split by
 # group and by unit
 read_liberty $::env(LIB_TYPICAL)
@@ -182,6 +188,7 @@ set by_group [dict create]
 set by_unit [dict create]
 set by_unit_group [dict create]
 set registers {}
+set macros {}
 set total 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -190,6 +197,7 @@ foreach inst [$block getInsts] {
     lassign [sta::instance_power $cell $scene] internal switching leakage power
     set group [group_of $inst $master]
     if {$group eq "registers"} { lappend registers [list $inst $cell $internal] }
+    if {$group eq "macros"} { lappend macros [list $inst $cell $internal $switching $leakage] }
     set unit [expr {$group eq "clock network" ? "clock network" : $group eq "macros" ? "macros" : [unit_of $inst]}]
     dict set by_unit_group $unit $group [expr {([dict exists $by_unit_group $unit $group] ? [dict get $by_unit_group $unit $group] : 0.0) + $power}]
     dict set by_group $group [expr {([dict exists $by_group $group] ? [dict get $by_group $group] : 0.0) + $power}]
@@ -215,15 +223,54 @@ foreach entry $registers {
 dict set by_group "register clock pins" $clock_pins
 dict set by_group registers [expr {[dict get $by_group registers] - $clock_pins}]
 
+# Macros by port: a clock pin's share is the internal power that the macro loses when that pin
+# alone stands still. The Liberty charges the same energy on each edge whatever the select.
+set macro_rows {}
+set macro_parts [dict create clk0 0.0 clk1 0.0 outputs 0.0 leakage 0.0]
+foreach entry $macros {
+    lassign $entry inst cell internal switching leakage
+    set row [list [string map {\\ {}} [$inst getName]]]
+    foreach port {clk0 clk1} {
+        lassign [get_property [sta::find_pin [$inst getName]/$port] activity] density duty origin
+        lappend row $density $duty
+    }
+    lappend macro_rows $row
+}
+foreach port {clk1 clk0} {
+    foreach entry $macros {
+        set_power_activity -pins [sta::find_pin [[lindex $entry 0] getName]/$port] -density 0 -duty 0
+    }
+    set index 0
+    foreach entry $macros {
+        lassign $entry inst cell internal switching leakage
+        set still [lindex [sta::instance_power $cell $scene] 0]
+        dict set macro_parts $port [expr {[dict get $macro_parts $port] + $internal - $still}]
+        lset macros $index 2 $still
+        lset macro_rows $index end+1 [expr {($internal - $still) * 1e3}]
+        incr index
+    }
+}
+foreach entry $macros {
+    lassign $entry inst cell internal switching leakage
+    dict set macro_parts outputs [expr {[dict get $macro_parts outputs] + $internal + $switching}]
+    dict set macro_parts leakage [expr {[dict get $macro_parts leakage] + $leakage}]
+}
+set macro_limit [expr {[llength $macros] * $macro_limit_mw * 1e-3}]
+
 set report [open $::env(POWER_REPORT) w]
 puts $report "stage $::env(POWER_STAGE) at tt, parasitics [expr {$::env(POWER_SPEF) eq "" ? "estimated from placement" : $::env(POWER_SPEF)}]"
 puts $report "activity $::env(POWER_ACTIVITY): $annotated of $pins pins, clock pins $::env(POWER_CLOCKS)"
 puts $report [format "total %.3f mW, macros' Liberty included, without the limits' macro figure" [expr {$total * 1e3}]]
+puts $report [format "total %.3f mW with the limits' macro figure, %.3f mW a macro" [expr {($total + $macro_limit) * 1e3}] $macro_limit_mw]
 puts $report "group"
-foreach group {"clock network" "register clock pins" registers "combinational logic" "buffers and inverters" "hold and delay cells" macros} {
+foreach group {"clock network" "register clock pins" registers "combinational logic" "buffers and inverters" "hold and delay cells"} {
     set value [expr {[dict exists $by_group $group] ? [dict get $by_group $group] : 0.0}]
     puts $report [format "  %-24s %8.3f mW" $group [expr {$value * 1e3}]]
 }
+foreach {part label} {clk0 "macros, port 0 clock" clk1 "macros, port 1 clock" outputs "macros, outputs" leakage "macros, leakage"} {
+    puts $report [format "  %-24s %8.3f mW" $label [expr {[dict get $macro_parts $part] * 1e3}]]
+}
+puts $report [format "  %-24s %8.3f mW" "limits' macro figure" [expr {$macro_limit * 1e3}]]
 set columns {registers "combinational logic" "buffers and inverters" "hold and delay cells"}
 puts $report [format "%-26s %9s %9s %9s %9s %9s" unit total registers logic buffers hold]
 foreach {unit value} [lsort -stride 2 -index 1 -real -decreasing $by_unit] {
@@ -235,4 +282,11 @@ foreach {unit value} [lsort -stride 2 -index 1 -real -decreasing $by_unit] {
     puts $report $line
 }
 puts $report "units in mW; a unit's registers include their clock pins"
+puts $report [format "%-26s %9s %6s %9s %6s %9s %9s" macro clk0 duty clk1 duty "clk0 mW" "clk1 mW"]
+foreach row [lsort -dictionary -index 0 $macro_rows] {
+    lassign $row name density0 duty0 density1 duty1 power1 power0
+    puts $report [format "  %-24s %9.4f %6.3f %9.4f %6.3f %9.3f %9.3f" $name \
+        [expr {$density0 * 1e-9}] $duty0 [expr {$density1 * 1e-9}] $duty1 $power0 $power1]
+}
+puts $report "macro clock pins in transitions a ns and duty, as the power was computed with"
 close $report

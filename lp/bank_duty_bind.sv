@@ -1,0 +1,22 @@
+bind pkd_top bank_duty u_bank_duty (
+  .acq_clock       (acq_clock),
+  .rd_clock        (rd_clock),
+  .smp_valid       (smp_valid),
+  .ring_strobe_in  (ring_strobe_in),
+  .ring_strobe_out (ring_strobe_out),
+  .rd_req_valid    (rd_req_valid),
+  .write_enable    (write_enable),
+  .write_closing   ({g_bank[7].u_bank.write_closing, g_bank[6].u_bank.write_closing,
+                     g_bank[5].u_bank.write_closing, g_bank[4].u_bank.write_closing,
+                     g_bank[3].u_bank.write_closing, g_bank[2].u_bank.write_closing,
+                     g_bank[1].u_bank.write_closing, g_bank[0].u_bank.write_closing}),
+  .read_enable     (bank_read_enable),
+  .write_clock     ({g_bank[7].u_bank.write_clock, g_bank[6].u_bank.write_clock,
+                     g_bank[5].u_bank.write_clock, g_bank[4].u_bank.write_clock,
+                     g_bank[3].u_bank.write_clock, g_bank[2].u_bank.write_clock,
+                     g_bank[1].u_bank.write_clock, g_bank[0].u_bank.write_clock}),
+  .read_clock      ({g_bank[7].u_bank.read_clock, g_bank[6].u_bank.read_clock,
+                     g_bank[5].u_bank.read_clock, g_bank[4].u_bank.read_clock,
+                     g_bank[3].u_bank.read_clock, g_bank[2].u_bank.read_clock,
+                     g_bank[1].u_bank.read_clock, g_bank[0].u_bank.read_clock})
+);
