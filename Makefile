@@ -376,4 +376,7 @@ include tools/check_tools.mk
 include eco/eco.mk
 include grade/pkd_90.mk
 include lp/pkd_lp.mk
+include lp/power_lp14.mk
+include lp/closing_edge.mk
+include lp/macro_gates.mk
 include tools/lp_equivalence.mk

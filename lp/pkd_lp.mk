@@ -123,9 +123,9 @@ lp-power-split:
 		$(PNR) flow/power_split.tcl > $(LP_DIR)/logs/power_split_1.1.log 2>&1 || { tail -20 $(LP_DIR)/logs/power_split_1.1.log; exit 1; }
 	BUILD_DIR=$(LP_DIR) REPORT_DIR=$(LP_DIR)/reports SRAM_LIB=$(LP_DIR)/views/$(SRAM)_TT_1p8V_25C.lib SDC_FUNC=$(LP_SDC_FUNC) \
 		FLOW_SETTINGS=$(LP_SETTINGS) POWER_STAGE=$(LP_FINAL_STAGE) POWER_PROPAGATED=1 POWER_SPEF=$(LP_DIR)/$(LP_FINAL_STAGE)_tt.spef \
-		POWER_ACTIVITY=$(LP_ACTIVITY) POWER_CLOCKS=annotated POWER_REPORT=$(LP_DIR)/reports/power_split_1.3.txt \
-		$(PNR) flow/power_split.tcl > $(LP_DIR)/logs/power_split_1.3.log 2>&1 || { tail -20 $(LP_DIR)/logs/power_split_1.3.log; exit 1; }
-	@cat $(LP_DIR)/reports/power_split_1.1.txt $(LP_DIR)/reports/power_split_1.3.txt
+		POWER_ACTIVITY=$(LP_ACTIVITY) POWER_CLOCKS=annotated POWER_REPORT=$(LP_DIR)/reports/power_split_1.4.txt \
+		$(PNR) flow/power_split.tcl > $(LP_DIR)/logs/power_split_1.4.log 2>&1 || { tail -20 $(LP_DIR)/logs/power_split_1.4.log; exit 1; }
+	@cat $(LP_DIR)/reports/power_split_1.1.txt $(LP_DIR)/reports/power_split_1.4.txt
 
 # The four-state check and the white-box count run on the revision's sources. The wrap-flag faults
 # of the white-box run's bad cases are written again for the revision's router, whose counts and
@@ -150,8 +150,9 @@ lp-verdict-bad-case:
 	@grep -q 'SIGNOFF OPEN; goals:power_mw not passed$$' $(LP_DIR)/reports/verdict_power.txt
 	@echo "revision verdict bad case: an open power goal refused, as it must"
 
-# The project's own checks on the revision's final database, as for the grade, with the spares and
-# the proof of the revision's RTL against 1.1's.
+# The project's own checks on the revision's final database, as for the grade, with the spares, the
+# proof of the revision's RTL against 1.1's, the proofs of the macro clock gates, the bad copy
+# without the closing edge, the gate enable slack, the macro pins' latency and the bank duty.
 LP_SIGNOFF_OUT := build/signoff/pkd_lp
 .PHONY: lp-checks lp-signoff lp-ci
 lp-checks: lp-source
@@ -171,6 +172,13 @@ lp-checks: lp-source
 	$(MAKE) --no-print-directory lp-power-split > $(LP_DIR)/reports/power_split.log 2>&1 \
 		|| { tail -5 $(LP_DIR)/reports/power_split.log; status=1; }; \
 	$(MAKE) --no-print-directory lp-equivalence-bad-case || status=1; \
+	$(MAKE) --no-print-directory lp-gate-proof-bad-case || status=1; \
+	$(MAKE) --no-print-directory lp-closing-bad-case || status=1; \
+	$(MAKE) --no-print-directory lp-gate-slack || status=1; \
+	$(MAKE) --no-print-directory lp-macro-latency CHECK_STAGE=$(LP_FINAL_STAGE) CHECK_SPEF=$(LP_DIR)/$(LP_FINAL_STAGE)_%.spef \
+		|| status=1; \
+	$(MAKE) --no-print-directory lp-bank-duty > $(LP_DIR)/reports/bank_duty.log 2>&1 \
+		|| { tail -5 $(LP_DIR)/reports/bank_duty.log; status=1; }; \
 	exit $$status
 
 lp-signoff:
@@ -184,10 +192,12 @@ lp-signoff:
 	$(MAKE) --no-print-directory lp-pictures || status=1; \
 	exit $$status
 
-# for make ci: the revision's bench, mutants and coverage in place of 1.1's, its flow through scan
-# stitching and its early check
+# for make ci: the revision's bench, mutants and coverage in place of 1.1's, the proofs of its macro
+# clock gates and the copy without the closing edge, its flow through scan stitching and its early
+# check
 lp-ci: lp-source
 	signoff run signoff/pkd_lp.toml -j $(THREADS) --only $(SIGNOFF_CI) --out build/signoff-ci-lp
+	@$(MAKE) --no-print-directory lp-gate-proof-bad-case lp-closing-bad-case
 	@$(LP_MAKE) ci-flow
 	signoff run signoff/pkd_lp.toml -j $(THREADS) --early $(LP_DIR)/8_scan_stitch.def --out build/signoff-early-lp
 
@@ -217,3 +227,19 @@ macro-latency:
 
 lp-macro-latency: lp-source
 	@$(LP_MAKE) macro-latency CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(CHECK_SPEF)
+
+# setup and hold slack at the enable of each macro clock gate at ss, in both modes, on the flow's
+# extraction of the final stage
+LP_GATE_SLACK := $(LP_DIR)/reports/gate_enable_slack
+.PHONY: lp-gate-slack
+lp-gate-slack: lp-source
+	@mkdir -p $(LP_DIR)/reports $(LP_DIR)/logs
+	@for mode in func shift; do \
+		sdc=$$(test $$mode = func && echo $(LP_SDC_FUNC) || echo $(LP_SDC_SHIFT)); report=$(LP_GATE_SLACK)_$$mode.txt; rm -f $$report; \
+		CORNER=ss CORNER_LIB=$(LIB_SLOW) CHECK_DB=$(LP_DIR)/$(LP_FINAL_STAGE).odb CHECK_SPEF=$(LP_DIR)/$(LP_FINAL_STAGE)_ss.spef \
+		CHECK_SDC=$$sdc CHECK_MODE=$$mode CHECK_REPORT=$$report SRAM_LIB=$(LP_DIR)/views/$(SRAM)_TT_1p8V_25C.lib \
+			$(PNR) flow/gate_enable_slack.tcl > $(LP_DIR)/logs/gate_enable_slack_$$mode.log 2>&1 \
+			|| { tail -20 $(LP_DIR)/logs/gate_enable_slack_$$mode.log; exit 1; }; \
+		tail -n 1 $$report | grep -qx end || { echo "$$report is cut short"; exit 1; }; \
+		sort -k2 -g $$report | grep -v '^corner\|^gate\|^end' | head -n 1 | sed "s/^/$$mode worst: /"; \
+	done
