@@ -124,9 +124,15 @@ dict for {group members} $groups {
 global_connect
 detailed_placement
 
-# trunk wires at twice the width and three times the spacing of met3 and met4, which held the
-# worst trunk edge to 0.45 ns at ss on extracted wires
+# the trunk's halves at twice the width and three times the spacing of met3 and met4, which held
+# the worst trunk edge to 0.45 ns at ss on extracted wires
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *3}
-foreach net [list $feed $segment(west) $segment(east)] {
+foreach net [list $segment(west) $segment(east)] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# The feed to the east half keeps the default rule. On the wide rule it changed track at every met4
+# stripe of the grid (about 220 vias, 890 ohm in all), and the east half's inverter saw a 0.5045 ns
+# edge at ss on the sign-off's extraction against 0.5. On the default rule it has about 90 vias, its
+# edge at ss on the flow's extraction fell from 0.514 to 0.379 ns, and clk_acq insertion from 3.393
+# to 3.269 ns.
