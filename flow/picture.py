@@ -9,6 +9,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--spares", action="store_true", help="mark each spare cluster with a black square")
+parser.add_argument("--macro-gates", action="store_true", help="mark each macro clock gate with a red square")
 args = parser.parse_args()
 
 # colours by unit, first match wins
@@ -49,6 +50,7 @@ section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", re.S)
 macros = []
 spares = []
+gates = []
 for name, master, x, y, orient in pattern.findall(section):
     width, tall = sizes.get(master, (0.0, 0.0))
     if orient in ("E", "W", "FE", "FW"):
@@ -62,6 +64,8 @@ for name, master, x, y, orient in pattern.findall(section):
         continue
     if args.spares and re.match(r"spare_\d+_flop$", name):
         spares.append((int(x) / units - die[0], int(y) / units - die[1]))
+    if args.macro_gates and re.match(r"g_bank\\?\[\d+\\?\]\.u_bank\.u_(write|read)_gate\.u_gate$", name):
+        gates.append((int(x) / units - die[0], int(y) / units - die[1]))
     colour = next((value for key, value in UNITS if name.replace("\\", "").startswith(key)), OTHER)
     column = min(args.width - 1, int((left + width / 2) * scale))
     row = min(height - 1, int((bottom + tall / 2) * scale))
@@ -85,10 +89,11 @@ for left, bottom, width, tall in macros:
         for column in range(int(left * scale), min(args.width, int((left + width) * scale))):
             pixels[row][column] = MACRO
 
-for left, bottom in spares:
-    for row in range(max(0, int(bottom * scale) - 2), min(height, int(bottom * scale) + 3)):
-        for column in range(max(0, int(left * scale) - 2), min(args.width, int(left * scale) + 3)):
-            pixels[row][column] = (0, 0, 0)
+for marks, colour in ((spares, (0, 0, 0)), (gates, (230, 0, 0))):
+    for left, bottom in marks:
+        for row in range(max(0, int(bottom * scale) - 2), min(height, int(bottom * scale) + 3)):
+            for column in range(max(0, int(left * scale) - 2), min(args.width, int(left * scale) + 3)):
+                pixels[row][column] = colour
 
 # png rows run from the top, the layout from the bottom
 raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel) for row in reversed(range(height)))

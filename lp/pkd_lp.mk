@@ -204,7 +204,7 @@ lp-ci: lp-source
 # layout pictures of the revision: placed with its units and spares in colour, and routed
 .PHONY: lp-pictures lp-clock-table
 lp-pictures:
-	python3 flow/picture.py --def $(LP_DIR)/$(LP_FINAL_STAGE).def --lef $(CELL_LEF) $(LP_DIR)/views/$(SRAM).lef --spares \
+	python3 flow/picture.py --def $(LP_DIR)/$(LP_FINAL_STAGE).def --lef $(CELL_LEF) $(LP_DIR)/views/$(SRAM).lef --spares --macro-gates \
 		--output $(LP_DIR)/placed.png --width 800
 	$(PYTHON_EXE) flow/picture_routed.py --gds $(LP_DIR)/$(DESIGN_TOP).gds --output $(LP_DIR)/routed.png --width 800
 
