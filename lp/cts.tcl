@@ -49,6 +49,33 @@ source lp/cts_trunk.tcl
 source lp/cts_trees.tcl
 source flow/cts_scan_feed.tcl
 
+# Leaf buffers are sized up where an edge at a sink passes 0.125 ns at tt on placement estimates.
+# Routing added about 20 ps at the one leaf of the first layout that did so (0.129 against
+# 0.148 ns), past the 140 ps that the trees keep at tt.
+estimate_parasitics -placement
+set sized 0
+foreach clock {clk_acq clk_rd clk_ring} {
+    foreach leaf $leaves($clock) {
+        if {![regexp {__clkbuf_([0-9]+)$} [[$leaf getMaster] getName] -> size] || $size >= 16} continue
+        set worst 0.0
+        foreach term [[[$leaf findITerm X] getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+            sta::with_output_to_variable text [list report_slews -scene tt -digits 4 $pin]
+            if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
+                error "no slew at tt at [get_full_name $pin]"
+            }
+            set worst [expr {max($worst, $rise, $fall)}]
+        }
+        if {$worst > 0.125} {
+            $leaf swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_[expr {2 * $size}]]
+            puts [format "%s sized up to clkbuf_%d, %.3f ns at tt" [$leaf getName] [expr {2 * $size}] $worst]
+            incr sized
+        }
+    }
+}
+puts "leaf buffers sized up: $sized"
+
 # every clock cell is kept as built here and in the later stages, because repair would size them,
 # clock gates included, and undo the match of the trees
 set kept 0

@@ -124,15 +124,11 @@ dict for {group members} $groups {
 global_connect
 detailed_placement
 
-# the trunk's halves at twice the width and three times the spacing of met3 and met4, which held
-# the worst trunk edge to 0.45 ns at ss on extracted wires
+# The trunk's nets keep the default rule. On twice the width and three times the spacing, as in
+# release 1.0, they changed track at every met4 stripe of the grid (about 220 vias and 890 ohm on
+# the feed alone), and on the revision's first layout the feed gave the east half's inverter a
+# 0.5045 ns edge at ss on the sign-off's extraction, against 0.5. On the default rule the worst
+# trunk edge at ss on the flow's extraction fell from about 0.52 to 0.414 ns, the feed's from 0.514
+# to 0.367 ns, and routed clk_acq insertion at ss from 3.39 to 3.19 ns. The scan_clk feeds keep the
+# wide rule, which is defined here for them.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *3}
-foreach net [list $segment(west) $segment(east)] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
-# The feed to the east half keeps the default rule. On the wide rule it changed track at every met4
-# stripe of the grid (about 220 vias, 890 ohm in all), and the east half's inverter saw a 0.5045 ns
-# edge at ss on the sign-off's extraction against 0.5. On the default rule it has about 90 vias, its
-# edge at ss on the flow's extraction fell from 0.514 to 0.379 ns, and clk_acq insertion from 3.393
-# to 3.269 ns.
