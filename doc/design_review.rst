@@ -407,7 +407,10 @@ frames.
        flow's extraction, clock slew at tt 132.2 ps. 31 new gates, none
        behind another, output registers ungated. Every cheaper tree that was
        tried raised the insertion at the tree stage by 0.06 to 0.24 ns and
-       was not kept (run 19). Passed. The power goal stays open.
+       was not kept (run 19). Passed. The power goal stays open. In
+       release 1.4 the trunk's nets left the wide rule, which on the
+       revision's new placement changed track at every met4 stripe and gave
+       a 0.5045 ns edge at ss (run 21).
    * - L2
      - The 858 hold cells that only shift asks for save no power at this
        workload: 673 sit on ``clk_ring`` to ``clk_acq`` configuration bits,
@@ -457,3 +460,80 @@ frames.
      - ``.ci/run`` from a clean clone of becfd2f with an empty HOME
        passed in 1,204 s (20.1 minutes), with the revision's bench, mutants and coverage
        in place of 1.1's and without the grade's part. Passed.
+
+Release 1.4, macro clock gates
+------------------------------
+
+The plan's section on the macro clock gates was read against the testbench,
+the flow scripts, the records of release 1.3 and the kit's SRAM views before
+the work began, and corrected. Each finding below is covered by a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - M1
+     - The gain estimate took a write rate of 8% a bank. The workload runs
+       level 0 at two samples a pair, so about 5.3 words a ``clk_acq`` cycle
+       go into the eight banks while samples stream, and each bank is
+       written in about two cycles of three. The port-0 gates gain mainly in
+       the phases without writes.
+     - medium
+     - The estimate restated as 16 to 19 mW, read at placement and then on
+       the sign-off's figure, with the macros' Liberty split by port and the
+       gain by workload phase.
+     - ``make lp-bank-duty``: port 0 open in 11,990 of 12,000 streaming
+       cycles, 17.38 mW estimated gain (6.94 on port 0, 10.44 on port 1).
+       The split at the tree stage on the revision's activity: macro clock
+       pins from 27.62 to 10.24 mW. Sign-off: 90.85 mW against 107.54 for
+       1.3 (run 21). Passed.
+   * - M2
+     - A gated port 0 leaves the last write selected. The testbench's SRAM
+       model registers port 0's select, write and row only at a rising
+       ``clk0``, so after a bank's last write the gate keeps them set while
+       the clock rests low, and a later port-1 read of that row returns
+       unknown data.
+     - high
+     - Port 0's gate also opens in the cycle after each write, so the macro
+       takes one deselected edge.
+     - The locked testbench passes on the gated sources (18 of 18 items).
+       ``make lp-closing-bad-case``: the copy without the closing edge fails
+       the scan run on an unknown read (level 0 word 348), which passes on
+       the revision. Passed.
+   * - M3
+     - The shared leaf step finds a macro clock pin only as a direct load of
+       a tree root. Behind a gate the bank pins would join register taps
+       (0.1 to 0.2 ns late, with 0.028 ns left under 3.35 ns), the ``clk_rd``
+       port taps would be empty and the tree stage would stop.
+     - high
+     - The revision's own copy of the leaf step, in which a gate that drives
+       only a macro clock pin is that macro's leaf driver.
+     - ``make lp-macro-latency`` and the clock check, run 21: the four column
+       taps and both port taps kept. ``clk_acq`` insertion at ss 3.128 ns at
+       the tree stage and 3.186 ns routed on the flow's extraction (1.3:
+       3.060 and 3.322), latest ``clk0`` pin 2.988 ns and latest ``clk1``
+       pin 3.470 ns at ss, skew at most 0.463 ns. The trunk's nets went to
+       the default rule for the feed's edge (run 21), and clock slew at tt
+       reads 144.1 ps against the 140 ps kept (150 ps limit). Passed, with
+       the slew margin missed.
+   * - M4
+     - The equivalence checker compares the macros at their pins. Their
+       clock pins are tree clocks in 1.1 and gate outputs in 1.4, so it
+       reports a difference at each, and a job that read the gates as
+       enables would pass without proving anything at the macro pins.
+     - high
+     - The proof written out: other box pins compared, box clocks shown to
+       pulse where 1.1's do with the chip select low plus the closing edge,
+       the readout's use of ``dout1`` proven, and the macro's indifference to
+       a deselected edge stated as an assumption with its citations.
+     - ``make lp-equivalence`` with the macro clock pins moved ahead of their
+       gates: equivalent to 1.1's RTL, and not equal without the move.
+       ``make lp-gate-proof``: the pulse and readout properties proven by
+       k-induction. Refused: a read gate held shut, a write gate without the
+       closing edge, a capture one cycle early, a trim gate held shut, and a
+       netlist with a gate removed. Passed.

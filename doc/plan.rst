@@ -823,7 +823,8 @@ Release 1.3: the power revision
 -------------------------------
 
 Release 1.3 is a revision of the 75 MHz block, ``pkd_lp``, for the next
-tape-out. Its function is that of release 1.1, cycle for cycle, and its
+tape-out. Release 1.4 (below) adds gates on the macro clock pins and
+supersedes it. Its function is that of release 1.1, cycle for cycle, and its
 clocks, modes, ports, scan chains, macros and limits are those of ``pkd``,
 with one goal more: the sign-off's power figure at the workload of the
 testbench at most 104.0 mW. Release 1.1 reads 109.7 mW there. The revision
@@ -933,8 +934,8 @@ first trim gate is held shut, which it must find not equal (case L4). No
 hunk needed a sequential proof. The locked testbench passes on the patched
 sources, and the sign-off's mutants and coverage run on them.
 
-Clock trees
-~~~~~~~~~~~
+Clock trees of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trees are those of `Clock trees`_ with four changes, each in the
 revision's own scripts, and the trunk's wide rule is kept (case L1).
@@ -1019,7 +1020,8 @@ of 1.0, 1.1 or 1.2 read changes.
    * - Target
      - Runs
    * - ``make lp-source``
-     - The copy of the sources with both patches, and its design file
+     - The copy of the sources with 1.1's patch and the revision's two, and
+       its design file
    * - ``make lp-place``, ``lp-route``, ``lp-views``
      - Synthesis through placement, the last ECO stage, and the hand-off
    * - ``make lp-equivalence``, ``lp-equivalence-bad-case``
@@ -1040,9 +1042,9 @@ of 1.0, 1.1 or 1.2 read changes.
        revision's sources, its flow through scan stitching, and the early
        check on that placement
 
-The revision's verdict may be ``SIGNOFF OPEN`` only on its power goal, which
-``signoff/pending`` lists with its best figure; ``flow/open_items.py`` fails
-on any other item that did not pass, and on a missing report.
+The revision's verdict must be ``SIGNOFF PASS``. ``flow/open_items.py``
+lists every item that did not pass and fails on a missing report, and its
+bad case is an ``OPEN`` report with the power goal alone open.
 
 The copies of the sources under ``build/eco/src`` and ``build/pkd_lp/src``
 depend only on their patches and the files that they copy. The make files
@@ -1053,6 +1055,263 @@ script followed by a make call leaves a copy alone while a sign-off reads it.
 1.1's, the revision's flow through scan stitching, its early check, and its
 four-state check and white-box count (case L5). The benches of 1.1 and of the
 grade, with 1.1's mutants and coverage, run in ``make signoff``.
+
+Release 1.4: macro clock gates
+------------------------------
+
+Release 1.4 is release 1.3 with a clock gate in front of each macro clock
+pin, and it supersedes 1.3. Release 1.3 met every limit of ``pkd_lp`` but the
+power goal, at 107.54 mW against 104.0 (run 20). Its split by port below
+shows why the standard cells could not close it: of the macros' 27.76 mW of
+Liberty power, 27.62 mW is clock-pin power. The SRAM's typical Liberty
+charges 13.81 pJ on each rising and each falling edge of ``clk0`` and
+``clk1`` under every ``when`` condition, with the chip select high or low,
+so a macro spends 2.07 mW on port 0 at 75 MHz and 1.38 mW on port 1 at
+50 MHz whether its bank is used or not. The limits' 3 mW a macro is a fixed
+figure that the design does not move.
+
+Gates
+~~~~~
+
+``lp/pkd-1.4.patch`` is applied after ``lp/pkd-1.3.patch`` and changes
+``pkd_sram`` and its instance in ``pkd_top`` alone. Each macro clock pin gets
+a ``pkd_clock_gate`` of its own, which is the only gate on that pin, with
+its test enable tied low. The macros are not scanned, so in shift their
+gates pass an edge wherever the shifted enables are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Pin
+     - Gate opened by
+     - Rising edges that reach the macro
+   * - ``clk1``
+     - ``read_enable``, whose inverse is ``csb1``
+     - Every ``clk_rd`` edge with ``csb1`` low
+   * - ``clk0``
+     - ``write_enable`` or ``write_closing``
+     - Every ``clk_acq`` edge with ``csb0`` low, one more after each run of
+       writes, and every edge while ``rst_acq_n`` is asserted
+
+``write_closing`` is ``write_enable`` one ``clk_acq`` cycle later, and the
+``clk_acq`` reset sets it. The extra edge is a deselected one. Without it the
+macro keeps the last write selected while its clock rests low, because the
+select, write enable and row are registered only at a rising ``clk0``, and a
+later port-1 read of that row returns unknown data in the testbench's SRAM
+model (case M2). Both enables come from registers: ``write_enable`` is the
+non-empty flag of the bank queue and ``read_enable`` the decode of the
+registered read request. A latch-based gate passes only whole pulses.
+
+Power by port and phase
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/power_split.tcl`` now gives the macros' Liberty power by port, their
+leakage and the limits' figure as lines of their own. On the routed database
+of 1.3 with its own sign-off activity (``make lp-power-split-macros``), port 0
+takes 16.57 mW, port 1 11.05 mW and leakage 0.14 mW.
+
+The workload runs level 0 at two samples a pair, so while samples stream
+about 5.3 words a ``clk_acq`` cycle reach the eight banks and each bank is
+written in two cycles of three. The closing edge fills the third, so port 0
+gains almost nothing in that phase. It gains in the phases that write
+nothing, the ring frames and the read-back. Port 1 is read at most one bank a
+``clk_rd`` cycle and gains in every phase (case M1). ``make lp-bank-duty``
+runs the workload on the revision's sources with a monitor bound into
+``pkd_sram`` from outside the testbench (``lp/bank_duty.sv``), counts the
+cycles with each gate open by phase, checks them against the edges seen at
+the macro pins, and prices each shut cycle at two edges of 13.81 pJ over the
+whole run, as the sign-off averages its power.
+
+.. list-table:: Gain by workload phase, all eight banks (mW, estimates)
+   :header-rows: 1
+
+   * - Phase
+     - Share of the run
+     - Port 0
+     - Port 1
+     - Total
+   * - Streaming
+     - 58.0%
+     - 0.01
+     - 6.21
+     - 6.22
+   * - Ring frames
+     - 10.2%
+     - 1.69
+     - 1.12
+     - 2.81
+   * - Read-back
+     - 30.5%
+     - 5.05
+     - 2.97
+     - 8.02
+   * - Idle
+     - 1.3%
+     - 0.19
+     - 0.14
+     - 0.33
+   * - Whole run
+     - 100%
+     - 6.94
+     - 10.44
+     - 17.38
+
+A cycle counts in the first of streaming (``smp_valid``), ring frames
+(``ring_strobe_in`` or ``ring_strobe_out``) and read-back (``rd_req_valid``)
+that holds, because the testbench reads in the background while it streams.
+The idle phase includes the time before the first reset.
+
+Macro leaves and trunk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf step that 1.0 to 1.2 share finds a macro clock pin only as a direct
+load of a tree root, and gives it a ``clkbuf_4`` leaf driver 20 um outside
+the macro. The trunk step builds the ``clk_acq`` tap of each bank column and
+the north and south ``clk_rd`` port taps from those macro leaves. Behind a
+gate the macro pins would have joined register taps (case M3), so the
+revision has its own copy of the leaf step (``lp/cts_leaves.tcl``), in which
+a gate whose only load is a macro clock pin becomes that macro's leaf driver
+in the buffer's place. The column and port taps stay as in 1.3.
+
+The new placement of the revision's netlist gave the gated registers 65 more
+gate copies than 1.3's. The trunk took one tap more, and the halves met 10 um
+further east. On the first layout the feed to the east half's inverter, on
+the trunk's wide rule, changed track at every met4 stripe of the grid, about
+220 vias and 890 ohm in all, and the sign-off read a 0.5045 ns edge at that
+inverter at ss against the 0.5 ns limit. ``clk_acq`` insertion at ss was
+3.128 ns at the tree stage and 3.393 ns routed on the flow's extraction, over
+the 3.35 ns margin, and the halves' far taps saw 0.52 ns on the flow's
+extraction. The trunk's nets now keep the default rule
+(``lp/cts_trunk.tcl``), which changes the fix of case L1 for the revision:
+the worst trunk edge at ss on the flow's extraction fell to 0.414 ns, the
+feed's to 0.367 ns, and routed insertion to 3.19 ns. Wider or closer-spaced
+wide rules and a split held further west were tried first and did not help
+(run 21). The ``scan_clk`` feeds keep the wide rule.
+
+One leaf buffer of the first layout drove ten sinks over 120 um and gave
+0.148 ns at tt when routed, against the 140 ps that the trees keep. After the
+trees are built, a leaf buffer whose sinks see more than 0.125 ns at tt on
+placement estimates is sized up (``lp/cts.tcl``). On the final layout that
+was one buffer. The worst register clock edge at tt is then 0.138 ns on the
+flow's extraction and 0.144 ns on the sign-off's, at a gate copy already at
+its largest size, so the 140 ps that the trees keep is missed by 4 ps, within
+the 150 ps limit (run 21). The read gates come out of the tree stage as
+``sdlclkp_1``, which was not traced, and the macros' ``clk1`` pins see up to
+0.163 ns at tt. The sign-off's clock slew figure leaves the macro pins out, and
+their edge is within the 0.5 ns limit of the constraints.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must reach its latch before the gate's own clock edge, which
+comes earlier than the macro pin by the gate's delay. ``make lp-gate-slack``
+reads the clock-gating check at each gate's ``GATE`` pin at ss on the flow's
+extraction of the final stage, in both modes.
+
+.. list-table:: Slack at the macro clock gates' enables, ss, final stage (run 21)
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup
+     - Worst hold
+     - Worst setup gate and its enable's source
+   * - ``func``
+     - +7.542 ns
+     - +1.123 ns
+     - Bank 5's write gate, from its queue's occupancy count
+   * - ``shift``
+     - +33.385 ns
+     - +1.123 ns
+     - Bank 4's read gate, from the registered read address
+
+The read gates have +13.18 ns or more in ``func``, a ``clk_rd`` period less the
+decode of the registered request. The sign-off's slack check times the same
+enables in every mode and corner.
+
+Proof
+~~~~~
+
+The equivalence checker sees each macro as a box compared at its pins. In
+1.1 the macro clock pins are tree clocks and in 1.4 gate outputs, so a plain
+comparison reports a difference at each, and a check that read the gates as
+enables would prove nothing at the macro pins (case M4). The proof is
+therefore in four parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Part
+     - How
+     - Refused copies
+   * - Every port, register and box pin but the macro clocks equal to 1.1's
+       patched RTL
+     - ``make lp-equivalence``: the equivalence checker on a copy of the
+       revision's netlist in which ``flow/bypass_macro_gates.py`` connects
+       each macro clock pin to the clock input of its gate. The script fails
+       unless it finds exactly one gate on each of the 16 pins, driving
+       that pin alone.
+     - A trim gate held shut; a netlist with a gate removed, and one with a
+       gate on two pins
+   * - Each box clock pulses where 1.1's does with the chip select low, plus
+       port 0's closing edge and the edges of a reset, and nowhere else, as
+       whole pulses of its tree clock
+     - ``make lp-gate-proof``: ``lp/proof/sram_gates.sv`` on the revision's
+       ``pkd_sram``, by k-induction in SymbiYosys with free clocks, a
+       behavioural model of the latch gate and a stand-in macro that shows
+       the pins it receives
+     - A read gate held shut; a write gate without the closing edge
+   * - The readout takes a bank's ``dout1`` only in the ``clk_rd`` cycle after
+       that bank's read
+     - ``lp/proof/readout_reads.sv`` on the revision's ``pkd_readout``, by
+       k-induction, with ``scan_en`` low
+     - A north capture opened one cycle early
+   * - An edge with the chip select high neither writes nor reads
+     - An assumption, from the SRAM's typical Liberty and the kit's
+       behavioural model of the macro, stated at the top of
+       ``lp/proof/sram_gates.sv``
+     - None
+
+The proofs assume that the enables and the reset release change only just
+after a rising edge of their own clock, since registers on that clock drive
+them, and let a reset assert in any step. They do not cover shift, the first
+edge after power-up, or delays, which the timing checks cover. The equivalence
+checker is not given the gate logic in front of the gates, whose outputs the
+bypass leaves unloaded, so that logic is proven on the RTL by the SymbiYosys
+proof, and tied to the netlist by the sign-off's equivalence check of the
+netlist against the revision's own RTL.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+The targets of release 1.3 build the revision with both patches. These were
+added for the gates, and ``make lp-checks`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Runs
+   * - ``make lp-gate-proof``, ``lp-gate-proof-bad-case``
+     - The two SymbiYosys proofs, and the three copies that they must refuse
+   * - ``make lp-closing-bad-case``
+     - The testbench's scan run on the revision (pass) and on a copy without
+       the closing edge (must fail on an unknown read)
+   * - ``make lp-gate-slack``
+     - Setup and hold slack at each gate's enable at ss, both modes
+   * - ``make lp-macro-latency``
+     - The arrival at every macro clock pin and its driver, at ss, tt and ff
+   * - ``make lp-bank-duty``
+     - The workload with the bank duty monitor, the gain by phase, and a
+       table with one edge too many that must be refused
+   * - ``make lp-power-split-macros``
+     - The split with the macros by port on a named build (1.3's kept
+       database or the revision's)
+
+``make ci`` also runs the gate proofs with their bad copies and the copy
+without the closing edge.
 
 Verification
 ------------
