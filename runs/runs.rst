@@ -199,3 +199,21 @@ measures them.
      - 0
      - 0
      - 664,117 um\ :sup:`2` cells
+   * - `21 <021-macro-clock-gates.rst>`_
+     - e86169c
+     - revision with macro clock gates, two whole sign-offs and a partial one; power 90.76 mW, the trunk on the default rule
+     - +2.91 func ss, +1.07 shift ss
+     - 0
+     - +0.098 at ff
+     - 0
+     - 0
+     - 668,745 um\ :sup:`2` cells (own check)
+   * - `22 <022-release-1.4.rst>`_
+     - e86169c
+     - release 1.4, make signoff from a clean checkout, PASS for 1.0, 1.1, 1.2 and the revision (90.76 mW)
+     - +2.91 func ss, +1.07 shift ss
+     - 0
+     - +0.098 at ff
+     - 0
+     - 0
+     - 668,745 um\ :sup:`2` cells

@@ -54,16 +54,16 @@ pkd_lp,bench_acq_samples_per_cycle,16
 pkd_lp,bench_lost_words,0
 pkd_lp,bench_rd_latency_cycles,3
 pkd_lp,bench_rd_words_per_cycle,1
-pkd_lp,cell_area_um2,664117
+pkd_lp,cell_area_um2,668745
 pkd_lp,core_area_um2,5.79981e+06
 pkd_lp,die_area_um2,5.90507e+06
-pkd_lp,excepted_endpoints,5306
+pkd_lp,excepted_endpoints,5318
 pkd_lp,exceptions,18
-pkd_lp,hold_slack_ns,0.09403
+pkd_lp,hold_slack_ns,0.097785
 pkd_lp,max_delays_ns,13.333
 pkd_lp,period_ns,13.333
-pkd_lp,power_mw,107.544
-pkd_lp,setup_slack_ns,1.57946
-pkd_lp,synth_cells,36080
-pkd_lp,timed_endpoints,47983
-pkd_lp,wire_length_um,4.58339e+06
+pkd_lp,power_mw,90.7602
+pkd_lp,setup_slack_ns,1.06537
+pkd_lp,synth_cells,36188
+pkd_lp,timed_endpoints,48193
+pkd_lp,wire_length_um,4.70264e+06

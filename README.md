@@ -9,8 +9,9 @@ flat sky130hd block (`pkd_top`) with three asynchronous clock domains, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and full scan, delivered to chip
 integration as a routed hard block. Release 1.2 is a speed grade of the same
 block with `clk_acq` at 90 MHz (1.44 GS/s), laid out anew in the same
-outline and pins, and release 1.3 a revision of the 75 MHz block for less
-power, with spare cells.
+outline and pins, and release 1.4 a revision of the 75 MHz block for less
+power, with clock gates on registers and on the macro clock pins, and spare
+cells. Release 1.4 supersedes release 1.3.
 
 ![Routed design](doc/images/routed.png)
 
@@ -173,75 +174,90 @@ Still open in the grade:
 - The `rst_acq_n` order of the count copies keeps 8.9 ns at 50 MHz `clk_rd`,
   from 26.7 ns at 75 MHz, by the plan's count of edges.
 
-## Release 1.3, the power revision
+## Release 1.4, the power revision
 
-Release 1.3 (`pkd_lp`) is commit c923fca. It is the 75 MHz block with the
+Release 1.4 (`pkd_lp`) is commit e86169c. It is the 75 MHz block with the
 function of release 1.1, cycle for cycle, laid out anew for less power in the
 outline, pins, pin order and supply pins of 1.0, with 96 spare clusters for a
-later metal-only change. Run 20, a `make signoff` from a clean checkout of
+later metal-only change. Run 22, a `make signoff` from a clean checkout of
 that commit, rebuilt 1.0, 1.1 and 1.2 to their released final DEFs, and ends
-`SIGNOFF PASS` on `pkd`, `pkd_eco` and `pkd_90`, and `SIGNOFF OPEN` on
-`pkd_lp`, whose only open item is the power goal: 107.54 mW on the
-sign-off's figure against the specification's 104.0 mW, after three attempts
-(run 19). Release 1.3 is therefore not signed off. The own checks pass.
+`SIGNOFF PASS` on `pkd`, `pkd_eco`, `pkd_90` and `pkd_lp`, with the own
+checks passing.
 
-The revision's RTL change is one patch, `lp/pkd-1.3.patch`, applied after
-1.1's: 31 clock gates on 1,265 registers that the workload clocks while they
-hold, each proven equal to 1.1's patched RTL by the equivalence checker. Its
+The RTL change is two patches applied after 1.1's. `lp/pkd-1.3.patch` puts 31
+clock gates on 1,265 registers that the workload clocks while they hold,
+proven equal to 1.1's patched RTL by the equivalence checker.
+`lp/pkd-1.4.patch` puts a clock gate in front of each macro clock pin, opened
+by the bank's read enable on port 1 and by the write enable and its one-cycle
+copy on port 0, which gives the macro one deselected edge after each run of
+writes. The macros' clock pins took 27.6 of the 107.5 mW of release 1.3,
+because the SRAM's Liberty charges every clock edge whatever the chip
+select. The gates' proof is written out in the plan. The revision's
 placement, tree, spare-cell, routing and tree-match scripts in `lp/` take the
 place of those of the same name in `flow/`, with its own constraints
 (`constraints/pkd_lp_*.sdc`) and sign-off configuration
 (`signoff/pkd_lp.toml`, limits `signoff/pkd_lp.limits.toml`). The plan's
-section on release 1.3 gives the power split and the levers, and the
-integration notes the power, the spare list and what changes for the chip.
-Figures are from run 20 on the sign-off's extraction, beside release 1.1's
-(run 16), unless the flow's is named.
+sections on releases 1.3 and 1.4 give the power split, the gates and the
+trees, and the integration notes the power, the spare list and what changes
+for the chip. Figures are from run 22 on the sign-off's extraction, beside
+release 1.3's (run 20), unless the flow's is named.
 
-![Placed power revision, units in colour, spare clusters black](doc/images/placed_lp.png)
+![Placed power revision, units in colour, macro clock gates red, spare clusters black](doc/images/placed_lp.png)
 
 The routed revision is in [doc/images/routed_lp.png](doc/images/routed_lp.png).
 
-| Target | Limit | 1.1 | 1.3 |
+| Target | Limit | 1.3 (run 20) | 1.4 (run 22) |
 | --- | --- | --- | --- |
-| Power at the workload | at most 104.0 mW | 109.72 mW | 107.54 mW, open (macros' 51.76 mW an estimate) |
-| Setup, func at ss / tt / ff | met with 5% OCV and uncertainty | +1.140 / +5.159 / +5.526 ns | +2.087 / +5.083 / +5.483 ns |
-| Setup, shift at ss / tt / ff | met | +4.805 / +8.687 / +10.266 ns | +1.579 / +6.894 / +9.083 ns |
-| Hold, func at ss / tt / ff | met | +0.408 / +0.189 / +0.099 ns | +0.483 / +0.195 / +0.094 ns |
-| Hold, shift at ss / tt / ff | met | +0.472 / +0.199 / +0.099 ns | +0.360 / +0.193 / +0.094 ns |
-| Hold-repair share of cell area | under 8% per corner | 1.27% (1,521 cells); at most 0.51% needed | 1.49% (1,669 cells, 9,871 um2); at most 0.66% needed |
-| `clk_acq` insertion at ss / tt / ff, flow / sign-off extraction | at most 3.5 ns (3.35 ns at ss kept) | 3.347 / 1.839 / 1.238; 3.241 / 1.828 / 1.236 ns | 3.322 / 1.823 / 1.230; 3.230 / 1.807 / 1.226 ns |
-| Skew per domain | 0.6 ns | at most 0.436 ns (flow); sign-off figure 0.398 ns | at most 0.475 ns (flow), 0.457 ns (sign-off extraction); sign-off figure 0.530 ns |
-| Clock slew at tt | 150 ps (140 ps kept) | 137.4 ps | 132.2 ps |
-| Static IR drop | 3% per rail | 0.202% (3.6 mV) | 0.187% (3.4 mV) |
-| Cells, cell area, utilization | ceiling 72,000; 46% at the floorplan | 35,049 synthesized, 59,066 placed; 638,704 um2; 51.20% | 36,080 synthesized, 62,434 placed; 664,117 um2; 46.18% at the floorplan, 51.64% routed |
-| Spare cells | about 1% of cell area | none | 96 clusters of 8 cells, 6,246 um2 (0.94%) |
-| Scan chains | eight, within 5% | 1,250 to 1,255 flops | 1251 / 1252 / 1252 / 1252 / 1252 / 1252 / 1252 / 1252 flops |
+| Power at the workload | at most 104.0 mW | 107.54 mW, open | 90.76 mW (macros' 34.38 mW an estimate) |
+| Macro clock pins, Liberty (flow's split) | | 27.62 mW | 10.24 mW |
+| Setup, func at ss / tt / ff | met with 5% OCV and uncertainty | +2.087 / +5.083 / +5.483 ns | +2.907 / +5.174 / +5.556 ns |
+| Setup, shift at ss / tt / ff | met | +1.579 / +6.894 / +9.083 ns | +1.065 / +6.842 / +9.110 ns |
+| Hold, func at ss / tt / ff | met | +0.483 / +0.195 / +0.094 ns | +0.310 / +0.160 / +0.098 ns |
+| Hold, shift at ss / tt / ff | met | +0.360 / +0.193 / +0.094 ns | +0.465 / +0.202 / +0.098 ns |
+| Hold-repair share of cell area | under 8% per corner | 1.49% (1,669 cells); at most 0.66% needed | 1.42% (1,417 cells, 9,488 um2); at most 0.62% needed |
+| `clk_acq` insertion at ss / tt / ff, flow's extraction | at most 3.5 ns (3.35 ns at ss kept) | 3.322 / 1.823 / 1.230 ns | 3.186 / 1.738 / 1.153 ns |
+| Latest macro clock pin at ss, `clk0` / `clk1` (flow) | within the domain's insertion | 3.140 / 3.663 ns | 2.988 / 3.470 ns |
+| Skew per domain | 0.6 ns | at most 0.475 ns (flow); sign-off figure 0.530 ns | at most 0.463 ns (flow); sign-off figure 0.566 ns |
+| Clock slew at tt | 150 ps (140 ps kept) | 132.2 ps | 144.1 ps, over the 140 ps kept |
+| Gate enables at ss, func / shift | met | | +7.542 / +33.385 ns (flow) |
+| Static IR drop | 3% per rail | 0.187% (3.4 mV) | 0.196% (3.5 mV) |
+| Cells, cell area, utilization | ceiling 72,000; 46% at the floorplan | 36,080 synthesized, 62,434 placed; 664,117 um2; 51.64% routed | 36,188 synthesized, 62,760 placed; 668,745 um2; 51.72% routed |
+| Spare cells | about 1% of cell area | 96 clusters | 96 clusters, as in 1.3 |
+| Scan chains | eight, within 5% | 1,251 to 1,252 flops | 1,252 to 1,253 flops |
 | DRC, LVS, antennas | clean | clean | clean |
-| Outline, pins, LEF | those of 1.0 | those of 1.0 | frozen ports, pins, pin order and outline pass; LEF equal to 1.0's |
+| Outline, pins, LEF | those of 1.0 | as 1.0 | frozen ports, pins, pin order and outline pass; LEF equal to 1.0's |
 | Throughput and readout | 16 a cycle, one word a cycle, latency at most 4 | 16, no word lost; 1; 3 | 16, no word lost; 1; 3 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 98.79 / 98.38% | 27 of 30, 19 of 20; 98.85 / 98.40% |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; 98.85 / 98.40% | 27 of 30, 19 of 20; 98.85 / 98.41% |
 
 Still open in the revision:
 
-- The power goal, listed in `signoff/pending` with its best figure. The
-  clock trees (20.0 mW) are held by the 3.35 ns margin on `clk_acq`
-  insertion: every cheaper tree that was tried raised it by 0.06 to 0.24 ns at
-  the tree stage. The buffers and inverters (17.2 mW) are mostly the
-  switching of the long pass-through and corrected-sample wires between
-  registers that the pins and the plan place 2.1 mm apart. The clock pins of
-  the registers that switch (10.7 mW) follow the workload.
-- Mutants 2 and 26 survive in the compares of two new gates: a trim or an
+- Macro timing and power are estimates, as in 1.0 to 1.2; so are 34.4 of the
+  revision's 90.76 mW.
+- The clock slew at tt reads 144.1 ps on the sign-off's extraction, within
+  the 150 ps limit but over the 140 ps that the trees keep, at a gate copy
+  already at its largest size. The read gates come out of the tree stage as
+  `sdlclkp_1`, which was not traced.
+- Mutants 2 and 26 survive in the compares of two gates of 1.3: a trim or an
   upper-level word that changes in that one bit alone is not loaded, and the
   locked bench has no such run. Survivors 0 and 95 as in 1.1.
-- Macro timing and power are estimates, as in 1.0 to 1.2.
+- The macro clock gates' proofs leave out shift, the first edge after
+  power-up and delays, and rest on the macro ignoring an edge with its chip
+  select high, which the kit's Liberty and model state and no test shows.
 - The patched bench's restart run fails in the four-state simulator, as in
   1.1. It passes in Verilator, which the sign-off runs.
 - No exception was written for the hold cells that only shift times.
 
-Closed in this release: 1.1's layout pictures (`doc/images/placed_1.1.png`,
-`routed_1.1.png`), the patched source copies that a make call remade under a
-running sign-off, and the verdict check of `make signoff` inside a whole
-release run.
+Closed in this release: the power goal (90.76 mW against 104.0), and with it
+the pending row of 1.3. The sign-off's skew figure is 0.566 ns against
+0.6, and `clk_acq` insertion at ss 3.186 ns on the flow's extraction against
+the 3.35 ns kept.
+
+### Release 1.3, superseded
+
+Release 1.3 is commit c923fca. Its run 20 ended `SIGNOFF OPEN` on `pkd_lp`
+with the power goal alone open (107.54 mW), so it was never signed off.
+It stays reproducible from that commit, whose final DEF at 8 threads has the
+md5 dc5066947fa127999fbec941b593fcbf.
 
 ## Layout of the repository
 
@@ -254,7 +270,7 @@ release run.
 | `tests/cases/` | Generated test cases and hand-written bad inputs |
 | `constraints/` | One SDC per mode (`func`, `shift`), and the pairs of the 90 MHz grade and the power revision |
 | `grade/` | The 90 MHz grade's make targets and flow settings |
-| `lp/` | The power revision's RTL patch, make targets, flow settings and own stage scripts |
+| `lp/` | The power revision's RTL patches, make targets, flow settings, own stage scripts and the proofs of the macro clock gates |
 | `eco/` | The release 1.1 patch and its make targets |
 | `flow/` | One Tcl script per layout stage, and the project's own checks |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -275,8 +291,8 @@ make route       # clock trees, hold repair, routing, fill and the three ECO sta
 make views       # the hand-off in build/pkd/handoff, read back in a fresh router session
 make eco-views   # release 1.1: the ECO on 1.0's final database and its hand-off in build/eco/handoff
 make grade-views # release 1.2: the 90 MHz grade laid out in build/pkd_90, and its hand-off
-make lp-views    # release 1.3: the power revision laid out in build/pkd_lp, and its hand-off
-make signoff     # everything from a clean checkout, 1.0 to 1.3, the sign-off and the own checks
+make lp-views    # release 1.4: the power revision laid out in build/pkd_lp, and its hand-off
+make signoff     # everything from a clean checkout, 1.0, 1.1, 1.2 and 1.4, the sign-off and the own checks
 ```
 
 `make ci` runs `signoff run signoff/pkd.toml --only
@@ -291,12 +307,14 @@ reset on a copy of the RTL whose `rd_rsp_valid` has no reset
 simulator, which deposits counts close to 2^32 inside the design and reads
 them across the wrap, and the same run on three faulty copies of the RTL
 (`tests/cases/deposit_bad_*.patch`), which must fail. Then it applies the
-release 1.1 patch and the power revision's patch to a copy of the sources
-and runs the sign-off's lock, design, bench, mutants and coverage on it, the
+release 1.1 patch and the power revision's two patches to a copy of the
+sources and runs the sign-off's lock, design, bench, mutants and coverage on
+it, the proofs of the macro clock gates with the three copies that they must
+refuse, the copy without the closing edge that the scan run must fail, the
 revision's flow through scan stitching with its floorplan and scan check,
 `signoff run --early` on that placement, and the four-state check and the
 white-box run of the copy. The benches of release 1.1 and of the grade, and
-1.1's mutants and coverage, run in `make signoff`. It took 1,204 s (20.1 minutes) at becfd2f. `.ci/run` first checks that the tools of
+1.1's mutants and coverage, run in `make signoff`. It took 1,019 s (17 minutes) at 8ec8401; the later commits of release 1.4 change only the revision's tree stage, which CI does not run, and the documents. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
@@ -315,9 +333,12 @@ four-state check and white-box run at 11.111 ns.
 
 For the power revision, `make signoff` runs after the grade the revision's
 hand-off views, the whole sign-off with `signoff/pkd_lp.toml`, whose verdict
-may be open on its power goal alone (`flow/open_items.py`, with its bad
-case), the same own checks with the LEF comparison, the spare check and its
-two bad cases, the slack after every stage, the power split of 1.1 and of the
-revision, the equivalence of the revision's netlist with 1.1's RTL and its
-broken copy, the four-state check and white-box run of the revision's
-sources, and the layout pictures of 1.1 and of the revision.
+must be `SIGNOFF PASS` (`flow/open_items.py`, with a bad case open on the
+power goal alone), the same own checks with the LEF comparison, the spare
+check and its two bad cases, the slack after every stage, the power split of
+1.1 and of the revision with the macros by port, the equivalence of the
+revision's netlist with 1.1's RTL and its broken copies, the proofs of the
+macro clock gates and their bad copies, the copy without the closing edge,
+the gate enable slack, the macro pins' latency, the bank duty with the gain
+by phase, the four-state check and white-box run of the revision's sources,
+and the layout pictures of 1.1 and of the revision.
