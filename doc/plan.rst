@@ -984,15 +984,32 @@ output ties every data input and whose HI output ties the flop's
 ``RESET_B``. Outputs are open. The gates and the tie cell are held from
 every repair. The flop is no scan flop and is left free for the tree
 builder, which gives it a leaf of its domain: 80 clusters in a grid over the
-band between the fences of the port registers on ``clk_acq``, and two over
-each bank in the north and south strips on ``clk_rd``, near the read
-capture. Clusters in the channels between banks gave their flops leaves and
-taps of their own. The clusters take about 0.9% of the cell area.
+band between the fences of the port registers on ``clk_acq``, and 16 in the
+south strip on ``clk_rd``, four under each south bank near the read capture.
+The north strip holds none. Clusters in the channels between banks gave their
+flops leaves and taps of their own. The clusters take about 0.9% of the cell
+area.
+
+The script meant two clusters over each bank in its own strip, but it picks
+the north strip only where a bank's lower edge lies above the band's upper
+edge, and that edge is the north banks' own lower edge (1,412.76 um). The
+test is false for all eight banks, so every ``clk_rd`` cluster goes 40 um
+above the core's south edge (10.88 um), and the north banks' clusters land at
+the same x as the south banks' ones. The next base revision should test a
+bank's lower edge against the band's lower edge (511.40 um, the south banks'
+upper edge), which puts the north clusters near 1,874 um, inside the north
+strip of 1,846.88 to 1,914.88 um. The spare list then has to show eight
+clusters in each strip. The change moves cells, so a metal-only revision
+can't make it.
 
 ``flow/spare_list.py`` checks every cluster of the final DEF (its cells, the
-ties, open outputs, and a clock leaf for the flop) and writes the list in the
-integration notes. Its bad cases are a copy without one spare flop and one
-whose spare nand drives a net of the design.
+ties, open outputs, a clock leaf for the flop, and a place in the band or a
+strip) and writes the list in the integration notes with the count by region
+and clock. It takes the regions from the DEF's rows, where the two runs of
+rows cut by the banks divide the core into the south strip, the band and the
+north strip. Its bad cases are a copy without one spare flop, one whose spare
+nand drives a net of the design, and one with a spare flop moved into the
+channel between two south banks.
 
 Floorplan and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~

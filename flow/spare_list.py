@@ -23,6 +23,7 @@ OUTPUT_PINS = {("inv_a", "Y"), ("inv_b", "Y"), ("buf", "X"), ("nand", "Y"), ("no
 CLOCK_DRIVERS = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|sdlclkp)_")
 
 UNITS = re.compile(r"UNITS DISTANCE MICRONS (\d+) ;")
+ROW = re.compile(r"ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;$")
 COMPONENT = re.compile(r"- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (?:PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) \w+| \+ UNPLACED)? ;$")
 SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 TERM = re.compile(r"\( (\S+) (\S+) \)")
@@ -36,6 +37,7 @@ def read_def(path):
     if not Path(path).is_file():
         raise Failure(f"{path}: no such file")
     dbu = None
+    rows = {}
     masters = {}
     places = {}
     nets = {}
@@ -46,6 +48,10 @@ def read_def(path):
         match = UNITS.match(line)
         if match:
             dbu = int(match.group(1))
+        match = ROW.match(line)
+        if match:
+            x, y, count, step = (int(value) for value in match.groups())
+            rows.setdefault(y, []).append((x, x + count * step))
         if re.match(r"(COMPONENTS|NETS) \d+ ;$", line):
             section = line.split()[0]
             continue
@@ -66,12 +72,50 @@ def read_def(path):
                 name = statement.split()[1]
                 nets[name] = (TERM.findall(statement), "+ USE CLOCK" in statement)
                 statement = ""
-    if dbu is None or not masters or not nets:
-        raise Failure(f"{path}: no units, components or nets (file cut short?)")
-    return dbu, masters, places, nets
+    if dbu is None or not rows or not masters or not nets:
+        raise Failure(f"{path}: no units, rows, components or nets (file cut short?)")
+    return dbu, rows, masters, places, nets
 
 
-def check_clusters(dbu, masters, places, nets, expected):
+# (name, low, high) in y of the strips and the band, which the two runs of rows cut by the banks divide
+def regions(rows):
+    heights = sorted(rows)
+    if len(heights) < 2:
+        raise Failure("too few rows for a core")
+    pitch = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    runs = []
+    for y in heights:
+        if len(rows[y]) == 1:
+            continue
+        if runs and y - runs[-1][1] == pitch:
+            runs[-1][1] = y
+        else:
+            runs.append([y, y])
+    if len(runs) != 2:
+        raise Failure(f"{len(runs)} runs of cut rows, not the two bank rows")
+    (south_low, south_high), (north_low, north_high) = runs
+    return [("south strip", heights[0], south_low), ("band", south_high + pitch, north_low),
+            ("north strip", north_high + pitch, heights[-1] + pitch)]
+
+
+# clock port above a net, back through buffers, inverters, gates and the root mux, scan_clk aside
+def clock_port(net, nets, pin_net, depth=0):
+    terms = nets.get(net, ([], False))[0]
+    for inst, pin in terms:
+        if inst == "PIN":
+            return pin
+    drivers = [inst.replace("\\", "") for inst, pin in terms if pin in ("X", "Y", "GCLK")]
+    if depth > 40 or len(drivers) != 1:
+        return None
+    for pin in ("A0", "A1", "A", "CLK"):
+        above = pin_net.get((drivers[0], pin))
+        port = clock_port(above, nets, pin_net, depth + 1) if above else None
+        if port is not None and port != "scan_clk":
+            return port
+    return None
+
+
+def check_clusters(dbu, rows, masters, places, nets, expected):
     faults = []
     clusters = {}
     for name, master in masters.items():
@@ -84,7 +128,10 @@ def check_clusters(dbu, masters, places, nets, expected):
             pin_net[(inst.replace("\\", ""), pin)] = net
     if len(clusters) != expected:
         faults.append(f"{len(clusters)} spare clusters, not {expected}")
-    rows = []
+    strips = regions(rows)
+    west = min(low for segments in rows.values() for low, high in segments)
+    east = max(high for segments in rows.values() for low, high in segments)
+    found = []
     for index in sorted(clusters):
         cells = clusters[index]
         missing = sorted(set(CLUSTER) - set(cells))
@@ -116,18 +163,55 @@ def check_clusters(dbu, masters, places, nets, expected):
             faults.append(f"{cells['flop']} is not placed")
             continue
         x, y = places[cells["flop"]]
-        rows.append((index, x / dbu, y / dbu, drivers[0].replace("\\", ""), clock))
-    return rows, faults
+        region = [name for name, low, high in strips if low <= y < high and west <= x < east]
+        if not region:
+            faults.append(f"{cells['flop']} at ({x / dbu:.2f}, {y / dbu:.2f}) um is in neither strip nor the band")
+            continue
+        port = clock_port(clock, nets, pin_net)
+        if port is None:
+            faults.append(f"{cells['flop']}/CLK reaches no clock port")
+            continue
+        found.append((index, x / dbu, y / dbu, drivers[0].replace("\\", ""), region[0], port))
+    return found, faults
 
 
-def write_table(rows, output, run, commit):
+# (region, clusters, {port: clusters}) from north to south
+def region_counts(found):
+    counts = []
+    for region in ("north strip", "band", "south strip"):
+        ports = {}
+        for entry in found:
+            if entry[4] == region:
+                ports[entry[5]] = ports.get(entry[5], 0) + 1
+        counts.append((region, sum(ports.values()), ports))
+    return counts
+
+
+def port_text(ports):
+    return ", ".join(f"{count} on {port}" for port, count in sorted(ports.items())) or "none"
+
+
+def write_table(found, output, release, run, commit):
     lines = [
-        ".. Generated by flow/spare_list.py from the final DEF of release 1.3; do not edit.",
+        f".. Generated by flow/spare_list.py from the final DEF of release {release}, run {run} (commit {commit}); do not edit.",
         "",
-        f"Spare cell clusters of run {run} (commit {commit}). Each cluster holds two inv_2, a buf_2, a nand2_2,",
-        "a nor2_2, a mux2_2 and a dfrtp_1 behind one conb_1, whose LO output ties every data input and whose HI",
-        "output ties the flop's RESET_B. Outputs are open. The place is that of the flop, in um from the die's",
-        "lower left corner, and the leaf is the clock cell that drives the flop's CLK.",
+        f"Spare cell clusters of release {release}, as read from the final DEF of run {run} (commit {commit}). Each",
+        "cluster holds two inv_2, a buf_2, a nand2_2, a nor2_2, a mux2_2 and a dfrtp_1 behind one conb_1, whose LO",
+        "output ties every data input and whose HI output ties the flop's RESET_B. Outputs are open. The place is",
+        "that of the flop, in um from the die's lower left corner, and the leaf is the clock cell that drives the",
+        "flop's CLK. The band lies between the two bank rows and the strips between the bank rows and the core's",
+        "north and south edges, each as the rows of the DEF give them.",
+        "",
+        ".. list-table:: Clusters by region",
+        "   :header-rows: 1",
+        "",
+        "   * - region",
+        "     - clusters",
+        "     - clock",
+    ]
+    for region, count, ports in region_counts(found):
+        lines += [f"   * - {region}", f"     - {count}", f"     - {port_text(ports)}"]
+    lines += [
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -135,10 +219,11 @@ def write_table(rows, output, run, commit):
         "   * - cluster",
         "     - x (um)",
         "     - y (um)",
+        "     - region",
         "     - clock leaf",
     ]
-    for index, x, y, driver, clock in rows:
-        lines += [f"   * - spare_{index}", f"     - {x:.2f}", f"     - {y:.2f}", f"     - ``{driver}``"]
+    for index, x, y, driver, region, port in found:
+        lines += [f"   * - spare_{index}", f"     - {x:.2f}", f"     - {y:.2f}", f"     - {region}", f"     - ``{driver}``"]
     Path(output).write_text("\n".join(lines) + "\n")
 
 
@@ -147,12 +232,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clusters", type=int, required=True, help="number of clusters that the flow places")
     parser.add_argument("--output", help="table in reStructuredText")
+    parser.add_argument("--release", default="")
     parser.add_argument("--run", default="")
     parser.add_argument("--commit", default="")
     arguments = parser.parse_args()
     try:
-        dbu, masters, places, nets = read_def(arguments.def_file)
-        rows, faults = check_clusters(dbu, masters, places, nets, arguments.clusters)
+        dbu, rows, masters, places, nets = read_def(arguments.def_file)
+        found, faults = check_clusters(dbu, rows, masters, places, nets, arguments.clusters)
     except Failure as failure:
         print(f"SPARE FAIL: {failure}", file=sys.stderr)
         sys.exit(1)
@@ -161,12 +247,15 @@ def main():
     if faults:
         print(f"SPARES FAIL: {len(faults)} faults")
         sys.exit(1)
+    print(f"{'region':<12} {'clusters':>8}  clock")
+    for region, count, ports in region_counts(found):
+        print(f"{region:<12} {count:>8}  {port_text(ports)}")
     if arguments.output:
-        if not arguments.run or not arguments.commit:
-            print("SPARE FAIL: name the run and its commit for the table", file=sys.stderr)
+        if not arguments.release or not arguments.run or not arguments.commit:
+            print("SPARE FAIL: name the release, the run and its commit for the table", file=sys.stderr)
             sys.exit(1)
-        write_table(rows, arguments.output, arguments.run, arguments.commit)
-    print(f"SPARES PASS: {len(rows)} clusters, each tied, open and on a clock leaf")
+        write_table(found, arguments.output, arguments.release, arguments.run, arguments.commit)
+    print(f"SPARES PASS: {len(found)} clusters, each tied, open, on a clock leaf and in a strip or the band")
 
 
 if __name__ == "__main__":

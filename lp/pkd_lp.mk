@@ -80,15 +80,17 @@ lp-lef:
 	@python3 flow/compare_lef.py --reference $(RELEASE_LEF) --candidate $(LP_LEF) > $(LP_DIR)/reports/lef.txt; \
 		status=$$?; cat $(LP_DIR)/reports/lef.txt; exit $$status
 
-# Spare clusters of the final layout, each with its cells, ties, open outputs and clock leaf. The bad
-# cases: a copy without one spare flop, and one whose spare nand drives a net of the design.
+# Spare clusters of the final layout, each with its cells, ties, open outputs, clock leaf and region.
+# The bad cases: a copy without one spare flop, one whose spare nand drives a net of the design, and
+# one with a spare flop moved into the channel between two south banks.
+LP_RELEASE := 1.4
 LP_SPARE_CLUSTERS := 96
 LP_SPARES_BAD := $(LP_DIR)/reports/spares_bad
 .PHONY: lp-spares lp-spares-bad-case lp-spare-table
 lp-spares:
 	@mkdir -p $(LP_DIR)/reports
 	@python3 flow/spare_list.py --def $(LP_DIR)/$(LP_FINAL_STAGE).def --clusters $(LP_SPARE_CLUSTERS) \
-		> $(LP_DIR)/reports/spares.txt; status=$$?; tail -n 3 $(LP_DIR)/reports/spares.txt; exit $$status
+		> $(LP_DIR)/reports/spares.txt; status=$$?; tail -n 5 $(LP_DIR)/reports/spares.txt; exit $$status
 
 lp-spares-bad-case:
 	@mkdir -p $(LP_SPARES_BAD)
@@ -100,13 +102,18 @@ lp-spares-bad-case:
 	@! cmp -s $(LP_DIR)/$(LP_FINAL_STAGE).def $(LP_SPARES_BAD)/driven.def
 	@! python3 flow/spare_list.py --def $(LP_SPARES_BAD)/driven.def --clusters $(LP_SPARE_CLUSTERS) > $(LP_SPARES_BAD)/driven.txt
 	@grep -q '^FAIL spare_7_nand/Y drives net spare_5_low$$' $(LP_SPARES_BAD)/driven.txt
-	@echo "spare bad case: a missing spare flop and a spare output on a net refused, as they must"
+	@sed 's/^\(    - spare_85_flop .* PLACED \)( [0-9]* [0-9]* )/\1( 720060 299200 )/' $(LP_DIR)/$(LP_FINAL_STAGE).def \
+		> $(LP_SPARES_BAD)/channel.def
+	@! cmp -s $(LP_DIR)/$(LP_FINAL_STAGE).def $(LP_SPARES_BAD)/channel.def
+	@! python3 flow/spare_list.py --def $(LP_SPARES_BAD)/channel.def --clusters $(LP_SPARE_CLUSTERS) > $(LP_SPARES_BAD)/channel.txt
+	@grep -q '^FAIL spare_85_flop at (720.06, 299.20) um is in neither strip nor the band$$' $(LP_SPARES_BAD)/channel.txt
+	@echo "spare bad case: a missing spare flop, a spare output on a net and a spare flop between banks refused, as they must"
 
 # the spare list of the integration notes
 lp-spare-table:
 	@test -n "$(CLOCK_RUN)" -a -n "$(CLOCK_COMMIT)" || { echo "name the run and its commit: CLOCK_RUN=N CLOCK_COMMIT=HASH"; exit 1; }
 	python3 flow/spare_list.py --def $(LP_DIR)/$(LP_FINAL_STAGE).def --clusters $(LP_SPARE_CLUSTERS) \
-		--output doc/generated/spares.rst --run $(CLOCK_RUN) --commit $(CLOCK_COMMIT)
+		--output doc/generated/spares.rst --release $(LP_RELEASE) --run $(CLOCK_RUN) --commit $(CLOCK_COMMIT)
 
 # Power by group and by unit at tt on the routed database, with the sign-off's own workload activity
 # of each build: release 1.1 before and the revision after.
