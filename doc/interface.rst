@@ -190,8 +190,8 @@ Acquisition states
      - Entered at that trigger. Every valid word feeds the levels.
    * - Closed
      - Entered after a frame with the stop bit. The open words of every
-       level have been written and published. Nothing more is written, and
-       triggers are ignored without being counted.
+       level have been written and published. Nothing more is written.
+       Triggers are ignored and counted (see `Triggers`_).
    * - Restarting
      - Entered when a frame changes the ratio, the column phase or the
        segment mode, or has the arm bit set. The path stops taking words,
@@ -311,8 +311,18 @@ handled as follows.
    * - Otherwise
      - Closes the running segment, starts a new one and writes the next
        table entry.
-   * - Closed, restarting or in reset
+   * - Closed, in either mode
+     - Ignored, and the ignored-trigger count steps.
+   * - Restarting or in reset
      - No effect, not counted.
+
+The closed state takes the words after the one taken in the cycle that the
+stop reaches the envelope path, up to the first word of the restart that
+follows. A counted trigger on the word sampled at ``clk_acq`` edge *t* steps
+the count at edge *t + 1* and in the published status at edge *t + 2*. Reads
+of the count then follow the rule of the clip flags (`Clip flags`_), with *T*
+the time of edge *t + 2*. Releases 1.0 to 1.4 do not count triggers in the
+closed state. A word with ``smp_valid`` low carries no trigger.
 
 ``MIN_SEGMENT_WORDS`` is 2. At that spacing and above the model finds at
 most six words in any queue, for every ratio and trigger pattern that it
