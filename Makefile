@@ -322,7 +322,8 @@ ci:
 	@$(MAKE) --no-print-directory xcheck-sim
 	@$(MAKE) --no-print-directory deposit-sim
 	@$(MAKE) --no-print-directory lp-ci
-	@$(MAKE) --no-print-directory lp-sim
+	@$(MAKE) --no-print-directory lp-eco-ci
+	@$(MAKE) --no-print-directory lp-eco-sim
 include flow/checks.mk
 
 # The whole layout from a clean checkout to GDS and the hand-off views, then the sign-off and the
@@ -331,7 +332,8 @@ include flow/checks.mk
 # the sign-off's own extraction. Every step runs even when one before it failed, and the target
 # fails if any did. The sign-off's reports stay in its own folder, so the hand-off is what make
 # views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0, the
-# 90 MHz grade after 1.1, and the power revision after the grade.
+# 90 MHz grade after 1.1, the power revision after the grade, and release 1.5, the metal-only ECO on
+# the revision's final database, last.
 SIGNOFF_OUT := build/signoff/pkd
 
 # Only SIGNOFF PASS is signed off. An open item on the pending list also exits 0, so the verdict of
@@ -366,6 +368,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-eco-signoff || status=1; \
 	exit $$status
 
 # layout picture of the routed design, committed as doc/images/routed.png
@@ -376,6 +379,7 @@ include tools/check_tools.mk
 include eco/eco.mk
 include grade/pkd_90.mk
 include lp/pkd_lp.mk
+include eco/pkd_lp_eco.mk
 include lp/power_lp14.mk
 include lp/closing_edge.mk
 include lp/macro_gates.mk

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--before", nargs="+", required=True, help="clock reports of the start, one a corner")
     parser.add_argument("--after", nargs="+", required=True, help="clock reports of the patch, same corners")
     parser.add_argument("--label", required=True)
+    parser.add_argument("--insertion-corners", nargs="+", default=["ss"], help="corners at which clk_acq insertion is compared")
     arguments = parser.parse_args()
     if len(arguments.before) != len(arguments.after):
         sys.exit("ECO CLOCKS FAIL: the two sides have different numbers of reports")
@@ -43,7 +44,7 @@ def main():
         if corner != after_corner or set(before) != set(after):
             sys.exit(f"ECO CLOCKS FAIL: {before_path} and {after_path} do not cover the same corner and clocks")
         figures = [(clock, "skew", before[clock][1], after[clock][1]) for clock in sorted(before)]
-        if corner == "ss":
+        if corner in arguments.insertion_corners:
             figures.insert(0, ("clk_acq", "insertion", before["clk_acq"][0], after["clk_acq"][0]))
         for clock, figure, old, new in figures:
             moved = new - old

@@ -199,11 +199,10 @@ lp-signoff:
 	$(MAKE) --no-print-directory lp-pictures || status=1; \
 	exit $$status
 
-# for make ci: the revision's bench, mutants and coverage in place of 1.1's, the proofs of its macro
-# clock gates and the copy without the closing edge, its flow through scan stitching and its early
-# check
+# for make ci: the proofs of the revision's macro clock gates and the copy without the closing edge,
+# its flow through scan stitching and its early check; release 1.5's bench, mutants and coverage
+# take the place of the revision's, which run in make signoff
 lp-ci: lp-source
-	signoff run signoff/pkd_lp.toml -j $(THREADS) --only $(SIGNOFF_CI) --out build/signoff-ci-lp
 	@$(MAKE) --no-print-directory lp-gate-proof-bad-case lp-closing-bad-case
 	@$(LP_MAKE) ci-flow
 	signoff run signoff/pkd_lp.toml -j $(THREADS) --early $(LP_DIR)/8_scan_stitch.def --out build/signoff-early-lp
