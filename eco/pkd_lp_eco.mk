@@ -193,4 +193,4 @@ lp-eco-spare-table:
 lp-eco-pictures:
 	$(PYTHON_EXE) flow/picture_routed.py --gds $(LP_ECO_DIR)/$(DESIGN_TOP).gds --output $(LP_ECO_DIR)/routed.png --width 800 \
 		--def $(LP_ECO_DIR)/$(LP_ECO_FINAL_STAGE).def --mark-nets $(LP_ECO_REPORTS)/$(LP_ECO_FINAL_STAGE).txt \
-		--zoom-output $(LP_ECO_DIR)/routed_zoom.png
+		--zoom-output $(LP_ECO_DIR)/routed_zoom.png --zoom-width 640
