@@ -537,3 +537,56 @@ the work began, and corrected. Each finding below is covered by a test or run.
        k-induction. Refused: a read gate held shut, a write gate without the
        closing edge, a capture one cycle early, a trim gate held shut, and a
        netlist with a gate removed. Passed.
+
+Metal-only ECO (release 1.5)
+----------------------------
+
+The plan's first section on the metal-only ECO added a sticky status flag
+(bit 20, a trigger in the closed state) that crossed to ``clk_rd`` through
+spare flops. It was read against the spare list, the placement, the RTL, the
+sign-off's frozen and equivalence checks and the slew limit, and rewritten
+before the work began. Each finding below is covered by a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - E1
+     - The spares are not where the plan and the integration notes put them.
+       All 16 ``clk_rd`` clusters are in the south strip (y 46 to 52 um) and
+       none in the north, because ``lp/place_detail.tcl`` compares each
+       bank's lower edge with the band's upper edge, which is the north
+       banks' lower edge. The flag's synchronizer and its nets would cross a
+       bank row with no spare between, 500 to 690 um, which a spare ``buf_2``
+       drives past the 0.5 ns slew limit at ss.
+     - high
+     - The change stays in ``clk_acq`` and uses the existing crossing of the
+       ignored-trigger count. The plan and the integration notes state the
+       clusters as built, and the placement fix is written down for the next
+       base revision, since 1.4's DEF stays as released.
+     - Run 23: the spare table by region (band 80, south strip 16, north
+       strip 0) and the cause. Run 24: the sign-off's electrical check on
+       every rerouted net, worst 0.411 ns at ss. Passed.
+   * - E2
+     - The planned own proof could not refuse its own bad case. With the flag
+       register held at zero, a copy that wires the flag to bit 21 reads zero
+       there too and is equivalent.
+     - medium
+     - The own proof is dropped. Equivalence rests on the sign-off's
+       ``equiv`` against the resynthesized 1.5 RTL and its ``rtl`` check.
+     - Both checks on the ECO's netlist, run 24. Passed.
+   * - E3
+     - The flag's path contradicted itself. The clip flags pass through the
+       published status register, which since 1.3 sits behind a clock gate
+       opened by a compare of every published bit and clears synchronously
+       some cycles after reset, so an RTL written that way has a register and
+       logic that three spare flops cannot match, and ``equiv`` fails.
+     - high
+     - The RTL of a metal-only change is written as the logic that the spares
+       implement, with no new register.
+     - ``equiv`` and the frozen check with no cell added, run 24. Passed.

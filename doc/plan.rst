@@ -1330,6 +1330,154 @@ added for the gates, and ``make lp-checks`` runs them all.
 ``make ci`` also runs the gate proofs with their bad copies and the copy
 without the closing edge.
 
+Release 1.5: closed-state triggers counted
+------------------------------------------
+
+Release 1.5 changes one rule of the acquisition and is made on wafers of
+release 1.4 held before the first contact above li1. A trigger on a valid
+word in the closed state, after a stop and before the restart that follows,
+is ignored as before and now steps the ignored-trigger count (status bits
+31:24, saturating at 255), in both segment modes. Triggers while restarting
+or in reset still count nothing, and every other field, the corrected
+samples and the pass-through behave as in 1.4. The count already crosses to
+``clk_rd`` in its Gray code, so no register and no crossing is added. The
+interface specification (Triggers) states the rule and the cycle in which the
+count steps.
+
+The change stays in ``clk_acq`` because of where the spares are. Release 1.4
+has 80 clusters in the band on ``clk_acq`` leaves and 16 in the south strip
+on ``clk_rd`` leaves, and none in the north strip (see Release 1.3, Spare
+cells). A change that needs new ``clk_rd`` logic at the readout in the north
+strip would have no spare within a bank row of it, about 500 um at the
+nearest channel, which a spare ``buf_2`` drives past the 0.5 ns slew limit at
+ss (an estimate from the kit's Liberty and the flow's wire capacitance).
+
+RTL and spare logic
+~~~~~~~~~~~~~~~~~~~
+
+``eco/pkd-1.5.patch`` is applied after ``lp/pkd-1.3.patch`` and
+``lp/pkd-1.4.patch``. In ``pkd_segment_table`` it adds ``closed_trigger``,
+the closed state with a trigger and no restart, as a second term of the
+count's step condition. The RTL is written as the logic that the spares
+implement, so the resynthesized RTL and the changed netlist have the same
+registers (case E3). The count's registers have no clock gate of their own,
+and the published copy's gate opens on any change of the value, so no gate
+enable changes. The same patch carries the model and the testbench.
+
+``eco/pkd-1.5.spares`` lists the gates on spare cells, four in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Net
+     - Cell
+     - Function
+   * - ``eco_trigger_low``
+     - ``nand2_2``
+     - Not (``smp_valid_west`` and ``smp_trig_west``)
+   * - ``eco_open_trigger``
+     - ``nor2_2``
+     - A trigger with state bit 0 low (armed or closed)
+   * - ``eco_closed_trigger``
+     - ``mux2_2``
+     - That, with no restart (select on ``restarting``, 1 input tied low)
+   * - ``eco_step``
+     - ``mux2_2``
+     - The old step term while state bit 1 is low, ``eco_closed_trigger``
+       while it is high
+
+The old term is set only in the running state, where state bit 1 is low, so
+``eco_step`` is the old term or ``closed_trigger``. ``flow/spare_cones.py``
+finds the old term's net in 1.4's routed netlist by simulation: it is the one
+net in the fan-in of the count's registers whose loads, given ``eco_step``,
+give every register of the base the next state of the resynthesized 1.5
+netlist on 65,536 random states. Each input is taken from the copy of its
+signal (a register or a buffer, found by value) and each gate from the spare
+cells that give the least wire length over drive strength, among the band
+clusters on ``clk_acq`` leaves. The proof is the sign-off's ``equiv``
+against the resynthesized 1.5 RTL and its ``rtl`` check (case E2).
+
+Testbench
+~~~~~~~~~
+
+The patched testbench counts closed-state triggers in its own model, and the
+reference model takes the words after a stop as closed-state words. The
+sign-off allows twelve runs, so the new checks join existing runs. The
+trigger run goes on with the closed state in each segment mode: 40 triggers
+alone and 280 back to back, across saturation at 255, with ``smp_trig`` also
+high on invalid words and a status read in every ``clk_rd`` cycle, each held
+to the read rule of the interface; then the arm bit and ``rst_acq_n`` in the
+closed state, with triggers inside the restart and during the reset, which
+must count nothing, and a new acquisition that counts from zero. The trim run
+goes on with single trim bits changed in mid-traffic (bit 1 of each lane's
+offset, every bit of one lane's gain and offset, bit 1 of every lane's
+offset at once) and with level words that differ from the one before only in
+bit 15, for the survivors of the value-change gates of 1.3. The status watch
+is the first step of the ``clk_rd`` process, so the background reads cannot
+starve it, and the restart run passes in the four-state simulator too.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``flow/spare_patch.tcl`` is the ECO stage on 1.4's final routed database,
+``19_spare_patch``. It cuts each spare input that the change takes from its
+tie net, connects it to its design net, names the spare outputs' new nets,
+moves the old term's loads onto ``eco_step``, and removes the wires of every
+net whose pins changed, the tie nets included. Those nets alone are routed
+again (global route in incremental mode, then detailed route), on met1 to
+met4 as the rest of the signal nets. No cell is added, moved, removed or
+resized, and fill, taps and decaps stay. The spare cells keep their hold
+against repairs, which the stage lifts only around the edit of their pins.
+
+The new contacts land on the spare pins on li1, so the masks that change are
+mcon, met1, via, met2, via2, met3, via3 and met4, as far as the rerouted nets
+reach. li1, via4 and met5 stay. ``signoff/pkd_lp_eco.toml`` includes the
+locked ``signoff/pkd_lp.limits.toml`` and holds the final DEF to 1.4's with
+``base_layers``, ports, pins, pin order, outline and the clock trees, and
+via4 and met5 shape by shape. The sign-off counts each li1 to met1 contact
+under li1, so li1 cannot be held there without refusing every new contact on
+a spare pin. ``flow/check_li1.py`` holds li1 instead: no li1 wire differs
+from 1.4's, and each new contact's li1 lies on a li1 pin of a cell on its
+net. Its bad cases are a contact moved off its pin and a li1 wire added.
+
+The configuration's own goals are ``cells_added``, ``cells_moved``,
+``cells_removed`` and ``cells_resized`` all zero. A hold fault on a new path
+would be mended with spare buffers or inverter pairs, or a longer route, and
+an antenna fault by a change of layer, since no cell or diode can be added.
+The trees are not touched, so ``clk_acq`` insertion at every corner and each
+domain's skew must stay within 20 ps of 1.4's on both extractions
+(``make lp-eco-clocks``).
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Runs
+   * - ``make lp-eco-source``, ``lp-eco-synth``
+     - The copy with the four patches, and its synthesis for ``equiv``
+   * - ``make lp-eco-route``, ``lp-eco-gds``, ``lp-eco-views``
+     - 1.4's layout as released, the spare commands, the ECO stage and its
+       extraction, the GDS and the hand-off views
+   * - ``make lp-eco-checks``
+     - Utilization, clocks, scan shift, floorplan and scan rules, the LEF
+       against 1.4's, the clock comparison, the li1 check and its bad cases,
+       and the worst paths through the new gates at ss in both modes
+   * - ``make lp-eco-spares``, ``lp-eco-spares-bad-case``
+     - The spare check with the taken cells named, and the same DEF read as
+       an untouched base, which must fail
+   * - ``make lp-eco-sim``
+     - The four-state check and the white-box count on 1.5's sources
+   * - ``make lp-eco-signoff``
+     - All of the above with the sign-off of ``pkd_lp_eco``
+
+``make ci`` runs 1.5's testbench, mutants and coverage in place of 1.4's,
+and its four-state check and white-box count. 1.4's run in ``make signoff``.
+
 Verification
 ------------
 

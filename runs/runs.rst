@@ -217,3 +217,21 @@ measures them.
      - 0
      - 0
      - 668,745 um\ :sup:`2` cells
+   * - `23 <023-release-1.4-findings.rst>`_
+     - e86169c
+     - release 1.4 read again: spares by region, tree stage traced at 4 threads (10_cts as released), macro clock pin transitions
+     - as run 22
+     - 0
+     - as run 22
+     - 0
+     - 0
+     - 668,745 um\ :sup:`2` cells
+   * - `24 <024-metal-eco.rst>`_
+     - 25d873a
+     - release 1.5, metal-only ECO on 1.4's database, sign-off in two parts (one trial failed slew at ss), 12 nets rerouted
+     - +2.91 func ss, +1.06 shift ss
+     - 0
+     - +0.098 at ff
+     - 0
+     - 0
+     - 668,745 um\ :sup:`2` cells, none added

@@ -11,7 +11,9 @@ integration as a routed hard block. Release 1.2 is a speed grade of the same
 block with `clk_acq` at 90 MHz (1.44 GS/s), laid out anew in the same
 outline and pins, and release 1.4 a revision of the 75 MHz block for less
 power, with clock gates on registers and on the macro clock pins, and spare
-cells. Release 1.4 supersedes release 1.3.
+cells. Release 1.4 supersedes release 1.3. Release 1.5 is a metal-only change
+of 1.4 that counts triggers in the closed state, made on 1.4's spare cells
+with 1.4's base layers.
 
 ![Routed design](doc/images/routed.png)
 
@@ -259,6 +261,74 @@ with the power goal alone open (107.54 mW), so it was never signed off.
 It stays reproducible from that commit, whose final DEF at 8 threads has the
 md5 dc5066947fa127999fbec941b593fcbf.
 
+## Release 1.5, the metal-only ECO
+
+Release 1.5 (`pkd_lp_eco`) counts every trigger on a valid word in the
+closed state, after a stop and before the restart, in the ignored-trigger
+count of the status word (interface, Triggers), which releases 1.0 to 1.4
+leave unchanged in that state. It is a metal-only ECO on release 1.4's final
+routed database, so wafers of 1.4 held before the first contact above li1
+can be finished with new upper masks: no cell is added, moved, removed or
+resized. `eco/pkd-1.5.patch` adds the term to the count's step condition, as
+the logic that the spares implement, and carries the model and the
+testbench. `flow/spare_cones.py` matches the change on 1.4's routed netlist
+and picks four cells of two band clusters (`spare_54`, `spare_62`), and
+`flow/spare_patch.tcl` rewires them and routes the 12 touched nets again.
+The masks that change are mcon to met4; li1, via4 and met5 stay. The plan
+(Release 1.5), the integration notes (Release 1.5) and run 24 give the
+details. Figures are from run 24 on the sign-off's extraction, beside 1.4's
+run 22; the clean-checkout release run of 9c78087 is run 25.
+
+![Routed release 1.5, the rerouted nets in black](doc/images/routed_1.5_zoom.png)
+
+The whole routed block with the nets marked is in
+[doc/images/routed_1.5.png](doc/images/routed_1.5.png).
+
+| Target | Limit | 1.4 (run 22) | 1.5 (run 24) |
+| --- | --- | --- | --- |
+| Cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 12 nets rerouted |
+| Frozen base layers, pins, outline, clock trees, via4, met5 | as 1.4 | | pass |
+| li1 wires and contacts | as 1.4, new contacts on pins | | pass, 24 new contacts on spare and design pins |
+| Power at the workload | at most 104.0 mW | 90.76 mW | 90.76 mW (macros' 34.38 mW an estimate) |
+| Setup, func at ss / tt / ff | met with 5% OCV and uncertainty | +2.907 / +5.174 / +5.556 ns | +2.909 / +5.174 / +5.556 ns |
+| Setup, shift at ss / tt / ff | met | +1.065 / +6.842 / +9.110 ns | +1.062 / +6.841 / +9.109 ns |
+| Hold, func at ss / tt / ff | met | +0.310 / +0.160 / +0.098 ns | +0.310 / +0.160 / +0.098 ns |
+| Hold, shift at ss / tt / ff | met | +0.465 / +0.202 / +0.098 ns | +0.465 / +0.202 / +0.098 ns |
+| Hold-repair share of cell area | under 8% per corner | 1.42% (1,417 cells) | 1.42% (1,417 cells); at most 0.62% needed |
+| `clk_acq` insertion and skew by domain | within 20 ps of 1.4's | 3.186 / 1.738 / 1.153 ns (flow) | unchanged on the flow's extraction; within 7 ps on the sign-off's |
+| Worst path through the new gates at ss (flow) | met | | +5.543 ns func, +32.210 ns shift; hold +1.924 ns |
+| Slew on the rerouted nets at ss | 0.5 ns | | at most 0.411 ns |
+| Clock slew at tt, sign-off skew figure | 150 ps, 0.6 ns | 144.1 ps, 0.566 ns | 144.1 ps, 0.566 ns |
+| Static IR drop | 3% per rail | 0.196% | 0.196% |
+| DRC, LVS, antennas | clean | clean | clean |
+| LEF | equal to 1.4's | | byte for byte |
+| Testbench | 12 runs under 40 s | 12 runs | 12 runs pass in Verilator (sign-off) and in the four-state simulator, restart run included |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; 98.85 / 98.41% | 29 of 30, 19 of 20 (2 and 26 now caught); 98.852 / 98.408% |
+
+Still open in release 1.5:
+
+- The read gates of 1.4 leave `clk1` pins at 0.142 to 0.158 ns at tt on the
+  sign-off's extraction, three of them past the 150 ps clock slew limit,
+  which the sign-off reads on register clock pins only (run 23). A metal-only
+  change cannot resize, so the fix (the macro gates at `sdlclkp_4`) waits for
+  a base revision, as does the north strip's spare placement.
+- The trigger run's restart part rests on the restart outlasting the first
+  read that shows it. No drawn mutant fell in the new term; faults put in by
+  hand (a count while restarting, from an invalid word, without the clear of
+  a restart or of `rst_acq_n`, a step one edge early) all fail the trigger
+  run. Survivors 0 and 95 stand, as do the other 1.4 items (SRAM estimates,
+  the macro gates' proofs, no shift-only hold exception).
+
+### Release 1.5 in `make signoff`
+
+`make signoff` signs off 1.5 last, after 1.4, with `signoff/pkd_lp_eco.toml`,
+whose verdict must be `SIGNOFF PASS`, and runs on it the own checks of the
+revision with the LEF held to 1.4's byte for byte, the clock comparison with
+1.4 on both extractions, the li1 check and its bad cases, the spare check
+with the cells taken and its bad case, the paths through the new gates, the
+four-state check and the white-box run of the 1.5 sources, and the marked
+routed pictures.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -271,7 +341,7 @@ md5 dc5066947fa127999fbec941b593fcbf.
 | `constraints/` | One SDC per mode (`func`, `shift`), and the pairs of the 90 MHz grade and the power revision |
 | `grade/` | The 90 MHz grade's make targets and flow settings |
 | `lp/` | The power revision's RTL patches, make targets, flow settings, own stage scripts and the proofs of the macro clock gates |
-| `eco/` | The release 1.1 patch and its make targets |
+| `eco/` | The release 1.1 and 1.5 patches, the spare logic of 1.5, and their make targets |
 | `flow/` | One Tcl script per layout stage, and the project's own checks |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | Sign-off configuration and the specification's limits |
@@ -292,7 +362,8 @@ make views       # the hand-off in build/pkd/handoff, read back in a fresh route
 make eco-views   # release 1.1: the ECO on 1.0's final database and its hand-off in build/eco/handoff
 make grade-views # release 1.2: the 90 MHz grade laid out in build/pkd_90, and its hand-off
 make lp-views    # release 1.4: the power revision laid out in build/pkd_lp, and its hand-off
-make signoff     # everything from a clean checkout, 1.0, 1.1, 1.2 and 1.4, the sign-off and the own checks
+make lp-eco-views # release 1.5: the metal-only ECO on 1.4's final database, and its hand-off
+make signoff     # everything from a clean checkout, 1.0, 1.1, 1.2, 1.4 and 1.5, the sign-off and the own checks
 ```
 
 `make ci` runs `signoff run signoff/pkd.toml --only
@@ -308,13 +379,13 @@ simulator, which deposits counts close to 2^32 inside the design and reads
 them across the wrap, and the same run on three faulty copies of the RTL
 (`tests/cases/deposit_bad_*.patch`), which must fail. Then it applies the
 release 1.1 patch and the power revision's two patches to a copy of the
-sources and runs the sign-off's lock, design, bench, mutants and coverage on
-it, the proofs of the macro clock gates with the three copies that they must
+sources, and the 1.5 patch to another, runs the sign-off's lock, design,
+bench, mutants and coverage on the 1.5 copy, the proofs of the macro clock gates with the three copies that they must
 refuse, the copy without the closing edge that the scan run must fail, the
 revision's flow through scan stitching with its floorplan and scan check,
 `signoff run --early` on that placement, and the four-state check and the
-white-box run of the copy. The benches of release 1.1 and of the grade, and
-1.1's mutants and coverage, run in `make signoff`. It took 1,019 s (17 minutes) at 8ec8401; the later commits of release 1.4 change only the revision's tree stage, which CI does not run, and the documents. `.ci/run` first checks that the tools of
+white-box run of the 1.5 copy. The benches of releases 1.1, 1.2 and 1.4, with
+their mutants and coverage, run in `make signoff`. It took 1,019 s (17 minutes) at 8ec8401; the later commits of release 1.4 change only the revision's tree stage, which CI does not run, and the documents. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
