@@ -235,3 +235,12 @@ measures them.
      - 0
      - 0
      - 668,745 um\ :sup:`2` cells, none added
+   * - `25 <025-release-1.5.rst>`_
+     - 9c78087
+     - release 1.5, make signoff from a clean checkout, PASS for 1.0, 1.1, 1.2, 1.4 and 1.5, DEFs of 1.0 to 1.4 as released
+     - +2.91 func ss, +1.06 shift ss
+     - 0
+     - +0.098 at ff
+     - 0
+     - 0
+     - 668,745 um\ :sup:`2` cells, none added

@@ -67,3 +67,20 @@ pkd_lp,setup_slack_ns,1.06537
 pkd_lp,synth_cells,36188
 pkd_lp,timed_endpoints,48193
 pkd_lp,wire_length_um,4.70264e+06
+pkd_lp_eco,bench_acq_samples_per_cycle,16
+pkd_lp_eco,bench_lost_words,0
+pkd_lp_eco,bench_rd_latency_cycles,3
+pkd_lp_eco,bench_rd_words_per_cycle,1
+pkd_lp_eco,cell_area_um2,668745
+pkd_lp_eco,core_area_um2,5.79981e+06
+pkd_lp_eco,die_area_um2,5.90507e+06
+pkd_lp_eco,excepted_endpoints,5318
+pkd_lp_eco,exceptions,18
+pkd_lp_eco,hold_slack_ns,0.097785
+pkd_lp_eco,max_delays_ns,13.333
+pkd_lp_eco,period_ns,13.333
+pkd_lp_eco,power_mw,90.7614
+pkd_lp_eco,setup_slack_ns,1.06197
+pkd_lp_eco,synth_cells,36114
+pkd_lp_eco,timed_endpoints,48193
+pkd_lp_eco,wire_length_um,4.70329e+06

@@ -276,8 +276,12 @@ and picks four cells of two band clusters (`spare_54`, `spare_62`), and
 `flow/spare_patch.tcl` rewires them and routes the 12 touched nets again.
 The masks that change are mcon to met4; li1, via4 and met5 stay. The plan
 (Release 1.5), the integration notes (Release 1.5) and run 24 give the
-details. Figures are from run 24 on the sign-off's extraction, beside 1.4's
-run 22; the clean-checkout release run of 9c78087 is run 25.
+details. Release 1.5 is commit 9c78087. Run 25, a `make signoff` from a
+clean checkout of that commit, rebuilt 1.0, 1.1, 1.2 and 1.4 to their
+released final DEFs and ends `SIGNOFF PASS` on `pkd`, `pkd_eco`, `pkd_90`,
+`pkd_lp` and `pkd_lp_eco`, with the own checks passing; 1.5's final DEF at
+8 threads has the md5 29ae95d582237e32440fc63a0129623a. Figures are from run
+24 on the sign-off's extraction, which run 25 repeats, beside 1.4's run 22.
 
 ![Routed release 1.5, the rerouted nets in black](doc/images/routed_1.5_zoom.png)
 
@@ -304,6 +308,12 @@ The whole routed block with the nets marked is in
 | LEF | equal to 1.4's | | byte for byte |
 | Testbench | 12 runs under 40 s | 12 runs | 12 runs pass in Verilator (sign-off) and in the four-state simulator, restart run included |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; 98.85 / 98.41% | 29 of 30, 19 of 20 (2 and 26 now caught); 98.852 / 98.408% |
+
+Closed in this release: the count of closed-state triggers, with no cell
+added, moved, removed or resized and the LEF of 1.4; the survivors 2 and 26
+of 1.4, now caught by the trim run; the restart run in the four-state
+simulator; the spare list and its documents, which state the clusters as
+built, with the cause of the empty north strip (run 23).
 
 Still open in release 1.5:
 
@@ -385,7 +395,7 @@ refuse, the copy without the closing edge that the scan run must fail, the
 revision's flow through scan stitching with its floorplan and scan check,
 `signoff run --early` on that placement, and the four-state check and the
 white-box run of the 1.5 copy. The benches of releases 1.1, 1.2 and 1.4, with
-their mutants and coverage, run in `make signoff`. It took 1,019 s (17 minutes) at 8ec8401; the later commits of release 1.4 change only the revision's tree stage, which CI does not run, and the documents. `.ci/run` first checks that the tools of
+their mutants and coverage, run in `make signoff`. At cdb569b it passed in 1,697 s (28 minutes) with an empty HOME, at 4 threads beside the release run on the same machine; at 8 threads alone it took 1,019 s at 8ec8401, before release 1.5 put its bench, mutants and coverage in place of 1.4's. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
