@@ -8,7 +8,8 @@ then 1.1, the 90 MHz grade, the power revision 1.4, and last release 1.5,
 the metal-only ECO on 1.4's final database. It took 3 hours
 (10,788 s), from 05:10 to 08:10. For the first 45 minutes CI ran beside it
 at 4 threads. CI (``.ci/run``, a clean clone of cdb569b, whose code is that
-of 9c78087, empty HOME) passed in 1,697 s.
+of 9c78087, empty HOME) passed in 1,697 s, and again at dec7a28 in 889 s at
+8 threads alone.
 
 Verdicts
 --------

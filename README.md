@@ -395,7 +395,7 @@ refuse, the copy without the closing edge that the scan run must fail, the
 revision's flow through scan stitching with its floorplan and scan check,
 `signoff run --early` on that placement, and the four-state check and the
 white-box run of the 1.5 copy. The benches of releases 1.1, 1.2 and 1.4, with
-their mutants and coverage, run in `make signoff`. At cdb569b it passed in 1,697 s (28 minutes) with an empty HOME, at 4 threads beside the release run on the same machine; at 8 threads alone it took 1,019 s at 8ec8401, before release 1.5 put its bench, mutants and coverage in place of 1.4's. `.ci/run` first checks that the tools of
+their mutants and coverage, run in `make signoff`. At dec7a28 it passed in 889 s (15 minutes) with an empty HOME at 8 threads, with release 1.5's bench, mutants and coverage in place of 1.4's (1,697 s at 4 threads beside the release run, at cdb569b). `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
