@@ -12,7 +12,13 @@ SIM_CACHE := $(SIM_DIR)/cache
 
 UNIT_FILES := rtl/pkd_clock_gate.sv rtl/pkd_bank_queue.sv rtl/pkd_bank_router.sv tb/unit/pkd_bank_router_tb.sv
 
-.PHONY: bench-sim unit-sim xcheck-sim deposit-sim
+.PHONY: bench-sim unit-sim xcheck-sim deposit-sim state-crossing-sim
+
+# the status crossing alone, each bit on a wire of its own delay; the RTL folder may be another
+# release's, which the bad case uses
+STATE_CROSSING_RTL ?= rtl
+STATE_CROSSING_FILES = $(addprefix $(STATE_CROSSING_RTL)/,pkd_sync.sv pkd_clock_gate.sv pkd_count_publish.sv pkd_count_receive.sv) \
+	tb/unit/pkd_state_crossing_tb.sv
 
 # BENCH_RTL, BENCH_FILES and the run list with its checks come from tb/bench.mk
 $(SIM_BUILD)/bench.f: $(BENCH_RTL) $(BENCH_FILES) tools/sim.mk
@@ -120,3 +126,14 @@ deposit-sim: $(SIM_BUILD)/deposit.f
 	    exit 1; \
 	  fi; \
 	done
+
+$(SIM_BUILD)/state_crossing.f: $(STATE_CROSSING_FILES) tools/sim.mk
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_OPTIONS) $(abspath $(STATE_CROSSING_FILES)) $(SIM_CELLS) > $@
+
+state-crossing-sim: $(SIM_BUILD)/state_crossing.f
+	$(POPPY) sim -f $(SIM_DIR)/state_crossing.f --top pkd_state_crossing_tb --seed $(SIM_SEED) --cache $(SIM_CACHE)/state_crossing \
+	  > $(SIM_BUILD)/state_crossing.log 2>&1; \
+	code=$$?; \
+	grep -v -E ': warning: |^poppy: ' $(SIM_BUILD)/state_crossing.log | tail -n 2; \
+	[ $$code -eq 0 ] && tail -n 20 $(SIM_BUILD)/state_crossing.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/state_crossing.log
