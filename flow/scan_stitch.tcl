@@ -42,6 +42,25 @@ foreach inst [$block getInsts] {
 }
 set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]] { lindex $entry 3 }]
 
+# A lockup latch's D is no scan pin, so a synchronizer's first stage that comes last in its domain
+# would feed a second cell. Builds that set stitch_guard_crossings end the domain with the nearest
+# flop before it that is not one.
+if {[info exists ::stitch_guard_crossings] && $::stitch_guard_crossings} {
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        set flop [lindex $order $index]
+        if {[clock_domain [$flop findITerm CLK]] eq [clock_domain [[lindex $order $index+1] findITerm CLK]]} continue
+        set place $index
+        while {$place > 0 && [feeds_one_flop [lindex $order $place]]} {
+            incr place -1
+        }
+        if {$place != $index} {
+            set last [lindex $order $place]
+            set order [linsert [lreplace $order $place $place] $index $last]
+            puts "[$last getName] ends its domain in place of [$flop getName]"
+        }
+    }
+}
+
 # eight chains of equal length, cut from that order
 set chains {}
 set total [llength $order]

@@ -33,6 +33,11 @@ proc clusters {places limit} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set wire [expr {0.55 * ($width + $height) + 0.2 * sqrt($count * $width * $height)}]
+    # A routed net is never shorter than half the perimeter of its pins' box, which the fit above
+    # undercounts for a few pins far apart. Builds that set leaf_wire_floor size by that bound.
+    if {[info exists ::leaf_wire_floor] && $::leaf_wire_floor} {
+        set wire [expr {max($wire, $width + $height)}]
+    }
     set load [expr {$count * 0.0021 + 0.000215 * $wire}]
     if {$count == 1 || $load <= $limit} {
         return [list $places]
@@ -100,6 +105,20 @@ foreach clock {clk_acq clk_rd clk_ring} {
         } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
             set gated [[$inst findITerm GCLK] getNet]
             set loads [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+            # A gate's falling edge comes 0.3 to 0.4 ns after its rising one at ss, so a lockup latch,
+            # which opens on the fall, is moved to a free leaf in builds that set lockups_on_free_leaves.
+            # It only passes scan data, and the gates are open in shift.
+            if {[info exists ::lockups_on_free_leaves] && $::lockups_on_free_leaves} {
+                set kept {}
+                foreach load $loads {
+                    if {[string match *__dlxtn_* [[[$load getInst] getMaster] getName]]} {
+                        lappend free $load
+                    } else {
+                        lappend kept $load
+                    }
+                }
+                set loads $kept
+            }
             if {![llength $loads]} continue
             # A gate whose only load is a macro clock pin is that macro's leaf driver, in the
             # buffer's place, so that the trunk still gives the macro its column or port tap.

@@ -281,6 +281,83 @@ foreach clock {clk_acq clk_rd clk_ring} {
     }
 }
 puts "scan_clk arrival by tree matched: [lmap clock {clk_acq clk_rd clk_ring} { format %.3f [shift_mean $clock] }]"
+
+# shift spread
+# With the trees matched, the widest spread of register clock arrivals in shift runs from the
+# earliest register of any tree to the latest, and a lockup latch counts by the clock's fall. Builds
+# that set shift_spread_leaves pad each leaf whose registers all come over 0.25 ns before the mean
+# of every register, as the spare flops' own leaves do, and hang a lockup latch that opens after
+# every register from the input of its leaf driver, a stage earlier.
+if {[info exists ::shift_spread_leaves] && $::shift_spread_leaves} {
+    set half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
+    proc register_rises {} {
+        set rises {}
+        foreach pin [all_registers -clock_pins] {
+            if {[string match */GATE_N [get_full_name $pin]]} continue
+            if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set rise [get_property $pin arrival_max_rise]
+            if {[string is double -strict $rise]} {
+                lappend rises $rise
+            }
+        }
+        return $rises
+    }
+    set rises [register_rises]
+    set mean_rise [expr {[tcl::mathop::+ {*}$rises] / [llength $rises]}]
+    puts [format "shift registers: %d, earliest %.3f, mean %.3f, latest %.3f ns" [llength $rises] \
+        [tcl::mathfunc::min {*}$rises] $mean_rise [tcl::mathfunc::max {*}$rises]]
+
+    set leaf_pads 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {![llength $loads]} continue
+        if {[llength [lmap term $loads { expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]} }]]} continue
+        set pins [lmap term $loads { get_pins [$term getName] }]
+        if {[llength [lmap pin $pins { expr {[dict exists $sinks [get_full_name $pin]] ? [continue] : $pin} }]]} continue
+        if {[llength [lsearch -all -glob [lmap pin $pins { get_full_name $pin }] */GATE_N]]} continue
+        set driver [[$net getFirstOutput] getInst]
+        set leaf_rises [lmap pin $pins { get_property $pin arrival_max_rise }]
+        if {[tcl::mathfunc::max {*}$leaf_rises] >= $mean_rise - 0.25} continue
+        set pad [add_pad $driver spread]
+        set best [list 1e9 none]
+        foreach size {16 8 4 2 1} {
+            $pad swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+            set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+            set miss [expr {abs($mean_rise - $latest)}]
+            # 0.2 ns at ss comes to about 0.13 ns at tt, inside the 150 ps clock slew limit
+            if {$latest < $mean_rise + 0.05 && $slew <= 0.2 && $miss < [lindex $best 0]} {
+                set best [list $miss sky130_fd_sc_hd__clkbuf_$size]
+            }
+        }
+        if {[lindex $best 1] eq "none"} {
+            remove_pad $pad
+            incr removed -1
+            continue
+        }
+        $pad swapMaster [$db findMaster [lindex $best 1]]
+        set_dont_touch [$pad getName]
+        incr leaf_pads
+        puts [format "%s padded by %s" [$driver getName] [lindex $best 1]]
+    }
+    puts "early leaves padded: $leaf_pads"
+
+    set latest_rise [tcl::mathfunc::max {*}[register_rises]]
+    foreach pin [get_pins -quiet scan_lockup_*/GATE_N] {
+        set opening [expr {[get_property $pin arrival_max_fall] - $half_period}]
+        puts [format "%s opens at %.3f ns, latest register at %.3f ns" [get_full_name $pin] $opening $latest_rise]
+        if {$opening <= $latest_rise} continue
+        set gate [$block findITerm [get_full_name $pin]]
+        set driver [[[$gate getNet] getFirstOutput] getInst]
+        set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+        lappend touched [[$gate getNet] getName] [[$input getNet] getName]
+        $gate disconnect
+        $gate connect [$input getNet]
+        puts [format "%s moved to %s, opens at %.3f ns" [get_full_name $pin] [[$input getNet] getName] \
+            [expr {[get_property $pin arrival_max_fall] - $half_period}]]
+    }
+}
 global_connect
 
 # every other cell is locked while the new ones are legalized, so that no register or clock cell moves
