@@ -321,9 +321,8 @@ ci:
 	@$(MAKE) --no-print-directory unit-sim
 	@$(MAKE) --no-print-directory xcheck-sim
 	@$(MAKE) --no-print-directory deposit-sim
-	@$(MAKE) --no-print-directory lp-ci
-	@$(MAKE) --no-print-directory lp-eco-ci
-	@$(MAKE) --no-print-directory lp-eco-sim
+	@$(MAKE) --no-print-directory lp16-ci
+	@$(MAKE) --no-print-directory lp16-sim
 include flow/checks.mk
 
 # The whole layout from a clean checkout to GDS and the hand-off views, then the sign-off and the
@@ -331,9 +330,9 @@ include flow/checks.mk
 # judged by make views on the same database. Skew and insertion delay are read a second time on
 # the sign-off's own extraction. Every step runs even when one before it failed, and the target
 # fails if any did. The sign-off's reports stay in its own folder, so the hand-off is what make
-# views wrote. Release 1.1, the ECO on the final database, is built and signed off after 1.0, the
-# 90 MHz grade after 1.1, the power revision after the grade, and release 1.5, the metal-only ECO on
-# the revision's final database, last.
+# views wrote. The 90 MHz grade is built and signed off after 1.0, and release 1.6, the power
+# revision laid out with 1.6's RTL, last. The ECOs of releases 1.1 and 1.5 and the layout of 1.4 keep
+# their targets (eco-signoff, lp-signoff, lp-eco-signoff) and are left out.
 SIGNOFF_OUT := build/signoff/pkd
 
 # Only SIGNOFF PASS is signed off. An open item on the pending list also exits 0, so the verdict of
@@ -365,10 +364,8 @@ signoff:
 	$(MAKE) --no-print-directory checks-bad-cases || status=1; \
 	$(MAKE) --no-print-directory signoff-verdict-bad-case || status=1; \
 	$(MAKE) --no-print-directory xcheck-sim || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory lp16-signoff || status=1; \
 	exit $$status
 
 # layout picture of the routed design, committed as doc/images/routed.png
@@ -380,6 +377,7 @@ include eco/eco.mk
 include grade/pkd_90.mk
 include lp/pkd_lp.mk
 include eco/pkd_lp_eco.mk
+include lp/pkd_lp16.mk
 include lp/power_lp14.mk
 include lp/closing_edge.mk
 include lp/macro_gates.mk

@@ -12,6 +12,7 @@ LP_SDC_FUNC := constraints/pkd_lp_func.sdc
 LP_SDC_SHIFT := constraints/pkd_lp_shift.sdc
 LP_SETTINGS := lp/pkd_lp_settings.tcl
 LP_FINAL_STAGE := 18_eco_shift
+LP_CONFIG := signoff/pkd_lp.toml
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) RTL_FILES='$(LP_RTL)' SDC_FUNC=$(LP_SDC_FUNC) \
 	SDC_SHIFT=$(LP_SDC_SHIFT) FLOW_SETTINGS=$(LP_SETTINGS) FLOW_OWN=lp FINAL_STAGE=$(LP_FINAL_STAGE)
 
@@ -164,15 +165,7 @@ LP_SIGNOFF_OUT := build/signoff/pkd_lp
 .PHONY: lp-checks lp-signoff lp-ci
 lp-checks: lp-source
 	@status=0; \
-	$(LP_MAKE) -k check-utilization check-clocks check-scan-shift CHECK_STAGE=$(LP_FINAL_STAGE) \
-		CHECK_SPEF=$(LP_DIR)/$(LP_FINAL_STAGE)_%.spef || status=1; \
-	$(LP_MAKE) check-clocks CHECK_STAGE=$(LP_FINAL_STAGE) CHECK_SPEF=$(LP_SIGNOFF_OUT)/parasitics/@.spef \
-		CLOCKS_NAME=$(LP_FINAL_STAGE)_clocks_signoff_parasitics || status=1; \
-	python3 flow/check_floorplan.py --floorplan $(LP_DIR)/1_floorplan.def --placed $(LP_DIR)/$(LP_FINAL_STAGE).def \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow --legal > $(LP_DIR)/reports/floorplan.txt 2>&1 || status=1; \
-	tail -n 1 $(LP_DIR)/reports/floorplan.txt; \
-	$(MAKE) --no-print-directory lp-lef || status=1; \
-	$(MAKE) --no-print-directory grade-lef-bad-case GRADE_LEF=$(LP_LEF) GRADE_DIR=$(LP_DIR) || status=1; \
+	$(MAKE) --no-print-directory lp-checks-layout || status=1; \
 	$(MAKE) --no-print-directory lp-spares lp-spares-bad-case || status=1; \
 	$(MAKE) --no-print-directory lp-stage-slack > $(LP_DIR)/reports/stage_slack.log 2>&1 \
 		|| { tail -5 $(LP_DIR)/reports/stage_slack.log; status=1; }; \
@@ -188,10 +181,28 @@ lp-checks: lp-source
 		|| { tail -5 $(LP_DIR)/reports/bank_duty.log; status=1; }; \
 	exit $$status
 
+# utilization, clocks on both extractions, the scan shift, floorplan and scan rules, and the LEF
+.PHONY: lp-checks-layout lp-ci-flow
+lp-checks-layout: lp-source
+	@status=0; \
+	$(LP_MAKE) -k check-utilization check-clocks check-scan-shift CHECK_STAGE=$(LP_FINAL_STAGE) \
+		CHECK_SPEF=$(LP_DIR)/$(LP_FINAL_STAGE)_%.spef || status=1; \
+	$(LP_MAKE) check-clocks CHECK_STAGE=$(LP_FINAL_STAGE) CHECK_SPEF=$(LP_SIGNOFF_OUT)/parasitics/@.spef \
+		CLOCKS_NAME=$(LP_FINAL_STAGE)_clocks_signoff_parasitics || status=1; \
+	python3 flow/check_floorplan.py --floorplan $(LP_DIR)/1_floorplan.def --placed $(LP_DIR)/$(LP_FINAL_STAGE).def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --flow flow --legal > $(LP_DIR)/reports/floorplan.txt 2>&1 || status=1; \
+	tail -n 1 $(LP_DIR)/reports/floorplan.txt; \
+	$(MAKE) --no-print-directory lp-lef || status=1; \
+	$(MAKE) --no-print-directory grade-lef-bad-case GRADE_LEF=$(LP_LEF) GRADE_DIR=$(LP_DIR) || status=1; \
+	exit $$status
+
+lp-ci-flow: lp-source
+	@$(LP_MAKE) ci-flow
+
 lp-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lp-views || status=1; \
-	signoff run signoff/pkd_lp.toml -j $(THREADS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(call lp_verdict,$(LP_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory lp-verdict-bad-case || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
@@ -205,7 +216,7 @@ lp-signoff:
 lp-ci: lp-source
 	@$(MAKE) --no-print-directory lp-gate-proof-bad-case lp-closing-bad-case
 	@$(LP_MAKE) ci-flow
-	signoff run signoff/pkd_lp.toml -j $(THREADS) --early $(LP_DIR)/8_scan_stitch.def --out build/signoff-early-lp
+	signoff run $(LP_CONFIG) -j $(THREADS) --early $(LP_DIR)/8_scan_stitch.def --out build/signoff-early-lp
 
 # layout pictures of the revision: placed with its units and spares in colour, and routed
 .PHONY: lp-pictures lp-clock-table
