@@ -120,8 +120,10 @@ proc remove_pad {pad} {
     incr ::removed
 }
 
-proc add_pad {tap step} {
-    set name [$tap getName]_eco$step
+proc add_pad {tap step {name ""}} {
+    if {$name eq ""} {
+        set name [$tap getName]_eco$step
+    }
     # the clock cells are kept as built, so the keep is lifted for the insertion alone
     unset_dont_touch [$tap getName]
     set pad [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[[output_term $tap] getNet] getName] \
@@ -286,8 +288,10 @@ puts "scan_clk arrival by tree matched: [lmap clock {clk_acq clk_rd clk_ring} { 
 # With the trees matched, the widest spread of register clock arrivals in shift runs from the
 # earliest register of any tree to the latest, and a lockup latch counts by the clock's fall. Builds
 # that set shift_spread_leaves pad each leaf whose registers all come over 0.25 ns before the mean
-# of every register, as the spare flops' own leaves do, and hang a lockup latch that opens after
-# every register from the input of its leaf driver, a stage earlier.
+# of every register, as the spare flops' own leaves do, or over 0.4 ns before the latest, which
+# leaves 0.2 ns of the 0.6 ns skew goal for the sign-off's own extraction (it read the south strip's
+# capture registers 0.11 ns later than this stage's extraction), and hang a lockup latch
+# that opens after every register from the input of its leaf driver, a stage earlier.
 if {[info exists ::shift_spread_leaves] && $::shift_spread_leaves} {
     set half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
     proc register_rises {} {
@@ -304,10 +308,12 @@ if {[info exists ::shift_spread_leaves] && $::shift_spread_leaves} {
     }
     set rises [register_rises]
     set mean_rise [expr {[tcl::mathop::+ {*}$rises] / [llength $rises]}]
+    set latest_rise [tcl::mathfunc::max {*}$rises]
     puts [format "shift registers: %d, earliest %.3f, mean %.3f, latest %.3f ns" [llength $rises] \
         [tcl::mathfunc::min {*}$rises] $mean_rise [tcl::mathfunc::max {*}$rises]]
 
     set leaf_pads 0
+    set spread_index 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
         set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
@@ -318,8 +324,9 @@ if {[info exists ::shift_spread_leaves] && $::shift_spread_leaves} {
         if {[llength [lsearch -all -glob [lmap pin $pins { get_full_name $pin }] */GATE_N]]} continue
         set driver [[$net getFirstOutput] getInst]
         set leaf_rises [lmap pin $pins { get_property $pin arrival_max_rise }]
-        if {[tcl::mathfunc::max {*}$leaf_rises] >= $mean_rise - 0.25} continue
-        set pad [add_pad $driver spread]
+        if {[tcl::mathfunc::max {*}$leaf_rises] >= max($mean_rise - 0.25, $latest_rise - 0.4)} continue
+        # a name of its own, since a leaf driver's name can hold brackets
+        set pad [add_pad $driver spread shift_spread_pad[incr spread_index]]
         set best [list 1e9 none]
         foreach size {16 8 4 2 1} {
             $pad swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
