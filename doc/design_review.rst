@@ -590,3 +590,73 @@ before the work began. Each finding below is covered by a test or run.
      - The RTL of a metal-only change is written as the logic that the spares
        implement, with no new register.
      - ``equiv`` and the frozen check with no cell added, run 24. Passed.
+
+Release 1.6
+-----------
+
+The plan's section on release 1.6 and the new paragraphs of Crossings were
+read against the requirements and the interface after the mends were
+written, by working cases through them at ``QUEUE_DEPTH`` 6 and 16. The
+figures of the plan (closed, the table words, the wait *N*, the restart
+bound, the first read after ``rst_rd_n``) were worked through and held, as
+did the layout rules against the clock, hold and scan limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 22 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and outcome
+   * - F1
+     - A one-word acquisition with a phase above 0: by the plan's cycle
+       counts the segment count steps 14 cycles after acceptance and closed
+       rises 14 or 15 cycles after the stop, so the status read that first
+       shows closed could carry segment count 0 for a recorded entry 0.
+     - medium
+     - None in the RTL. A close that meets a start in the pyramid goes one
+       cycle later, so the segment count steps before the close leaves
+       level 5, and closed follows the idle router by two more cycles. The
+       plan states this order.
+     - The restart run now also holds the segment count of the first status
+       read that shows closed to the count read 2 us later, in four stops
+       while words stream. Passed. The one-word case is read at its end
+       only, not in that first read.
+   * - F2
+     - The plan said closed is published two cycles after the last count
+       change, which read as one cycle after the count is published, and
+       the two launches could then arrive in either order within the skew
+       of their clock pins.
+     - low
+     - The plan corrected: the table raises closed two cycles after the last
+       change and the state code takes it one cycle later, two periods after
+       the count is launched.
+     - Plan, Release 1.6. Text only.
+   * - F3
+     - "At most one bit in flight" was not true of the clear of a restart
+       (110 to 000) or of ``rst_acq_n``, and the codes 100 and 101 had no
+       meaning.
+     - low
+     - The plan states that both wider changes come while the ``clk_rd``
+       copies are held at zero, and that 100 and 101 read as none.
+     - Plan, Release 1.6; the state crossing simulation covers restarts.
+       Passed.
+   * - F4
+     - The interface's ``rst_rd_n`` rule (the first read shows the published
+       values) and its restart and ``rst_acq_n`` rules (reads show zero)
+       disagreed when a reset of ``clk_rd`` ends during a clear or a
+       ``clk_acq`` reset.
+     - low
+     - The interface says that a restart or ``rst_acq_n`` holding the copies
+       at zero takes precedence.
+     - Interface, Clip flags and Resets. Text only.
+   * - F5
+     - ``rst_acq_n`` falling during a clear handshake: the request's drop and
+       the pin race to ``clk_rd``, with no margin between the release of the
+       copies and their hold for the reset.
+     - low
+     - None in 1.6. The race is in every release since 1.0 and is not one of
+       the faults mended here. Listed as open.
+     - None.

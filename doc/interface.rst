@@ -168,8 +168,9 @@ word gives ``cor_valid`` low in that cycle, and ``cor_data`` is then free.
 sampled after its release arrive.
 
 Every corrected word uses one set of trims for all its lanes, either the set
-that was live before a configuration load or the one after it. Which word is
-the first with the new set is free within four words of the load.
+that was live before a configuration load or the one after it. Words sampled
+before the frame's strobe falls use the old set, and words sampled 4
+``clk_ring`` cycles or more after it the new one.
 
 Envelope path
 -------------
@@ -189,9 +190,11 @@ Acquisition states
    * - Running
      - Entered at that trigger. Every valid word feeds the levels.
    * - Closed
-     - Entered after a frame with the stop bit. The open words of every
-       level have been written and published. Nothing more is written.
-       Triggers are ignored and counted (see `Triggers`_).
+     - Entered after a frame with the stop bit, once the words that the stop
+       takes and the open words of every level have been written and their
+       counts published. Nothing more is written. Triggers are ignored and
+       counted (see `Triggers`_), also those that come after the stop while
+       the status still shows running.
    * - Restarting
      - Entered when a frame changes the ratio, the column phase or the
        segment mode, or has the arm bit set. The path stops taking words,
@@ -201,7 +204,11 @@ Acquisition states
        pass-through run on.
 
 Exactly one of the status bits armed, running and closed is set in each
-state but restarting, in which none is.
+state but restarting, in which none is. The state crosses to ``clk_rd`` as a
+code that changes one bit per ``clk_acq`` cycle, so no read shows two states
+or a state half changed. Closed shows in the status at least two ``clk_acq``
+cycles after the last count of the acquisition is published, so the counts
+read after a status read that shows closed are final.
 
 The acquisition word count is a 32-bit count of valid words. It is zero for
 the trigger word that starts the acquisition and wraps at 2\ :sup:`32`.
@@ -267,8 +274,10 @@ Every level has a 32-bit word count *c*, cleared by a restart and by
 region size and then increments *c*. Bank address ``a`` (12 bits) is held in
 bank ``a[2:0]`` at row ``a[11:3]``.
 
-Level 0 writes in groups of four words. Its count is always a multiple of
-four once a group is complete, and it publishes whole groups only.
+Level 0 writes in groups of four words and sends the words of a group to
+the banks only once the group is complete, so its count is a multiple of four
+and covers whole groups, and no word that the count shows is replaced before
+the count passes it by the region size.
 
 Segments and closing words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +302,7 @@ Triggers
 
 A trigger is ``smp_trig`` on a valid word. In the armed state the first
 trigger starts the acquisition and writes table entry 0. Later triggers are
-handled as follows.
+handled by the first row that applies.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +310,10 @@ handled as follows.
 
    * - Case
      - Outcome
+   * - Restarting or in reset
+     - No effect, not counted.
+   * - Closed, in either mode
+     - Ignored, and the ignored-trigger count steps.
    * - Unsegmented mode
      - No effect, not counted.
    * - Fewer than ``MIN_SEGMENT_WORDS`` valid words after the last accepted
@@ -311,13 +324,10 @@ handled as follows.
    * - Otherwise
      - Closes the running segment, starts a new one and writes the next
        table entry.
-   * - Closed, in either mode
-     - Ignored, and the ignored-trigger count steps.
-   * - Restarting or in reset
-     - No effect, not counted.
 
-The closed state takes the words after the one taken in the cycle that the
-stop reaches the envelope path, up to the first word of the restart that
+A stop takes every word sampled before its strobe falls and none sampled 4
+``clk_ring`` cycles or more after it. The closed state takes the words after
+the last one that the stop takes, up to the first word of the restart that
 follows. A counted trigger on the word sampled at ``clk_acq`` edge *t* steps
 the count at edge *t + 1* and in the published status at edge *t + 2*. Reads
 of the count then follow the rule of the clip flags (`Clip flags`_), with *T*
@@ -377,8 +387,10 @@ Entry *k* (0 to 31) holds three words.
      - 31:0
      - Acquisition word count of the trigger word
 
-Other bits read zero. An entry is written once per acquisition, in the cycle
-that its trigger is accepted, and the segment count steps afterwards.
+Other bits read zero. An entry is written once per acquisition. Word 2 is
+written in the cycle that its trigger is accepted. Words 0 and 1 are written,
+and the segment count steps, 13 ``clk_acq`` cycles later with a column phase
+of 0 and 14 with a phase above 0, whatever words follow.
 
 Read port
 ---------
@@ -470,11 +482,11 @@ sets nothing. The sum is that of the trims that corrected the word, so where
 the first word with new trims is free (`Correction`_), so are the flags of
 those words. The acquisition words are the words that feed the levels: the
 trigger word that starts the acquisition, and every later valid word taken
-in the running state, up to and including the word taken in the cycle that
-the stop reaches the envelope path. Words taken in the armed, closed or
-restarting state, and words with ``smp_valid`` low, set neither flag. All 16
-lanes of an acquisition word count, also the lanes that the aligner leaves
-out of the envelope with a phase above 0.
+in the running state, up to and including the last word that the stop takes
+(`Triggers`_). Words taken in the armed, closed or restarting state, and
+words with ``smp_valid`` low, set neither flag. All 16 lanes of an
+acquisition word count, also the lanes that the aligner leaves out of the
+envelope with a phase above 0.
 
 For a limited sample of the word sampled at ``clk_acq`` edge *t*, the flag is
 set in the published status at edge *t + 5*, in the same cycle as the
@@ -498,19 +510,21 @@ the flags then behave as follows.
 
 - Restart, with *S* the time at which the strobe falls at this channel. A
   flag whose *T* comes after *S* may show in no read. Reads accepted from *S*
-  to *S* + 340 ns show either value, and reads accepted from *S* + 340 ns on
-  show zero until a limited sample of the new acquisition sets a flag, by
-  the rule above. The 340 ns are the frame's 4 ``clk_ring`` cycles, the
-  four-cycle drain, the crossing bound and three ``clk_rd`` cycles to hold
-  the copies.
+  until *S* + 340 ns + (``QUEUE_DEPTH`` - 6) ``clk_acq`` periods show either
+  value, and later reads show zero until a limited sample of the new
+  acquisition sets a flag, by the rule above. The bound covers the frame's
+  crossing to ``clk_acq``, the drain through the retire line of
+  ``QUEUE_DEPTH`` stages, the crossing bound and one ``clk_rd`` cycle to
+  hold the copies (Haifal-PKD implementation plan, Crossings).
 - ``rst_acq_n``, with *F* the first ``clk_rd`` edge after the pin falls. A
   word sets no flag if the pin falls before its edge *t + 5*. The read
   accepted at *F* follows the rule above, the read at the next edge shows
   either value, and every later read shows zero until the reset ends and a
   limited sample of a new acquisition sets a flag.
 - ``rst_rd_n`` clears only the ``clk_rd`` copies. Counting edges after its
-  release as in `Resets`_, the first read, accepted at edge 4, shows zero,
-  and reads accepted from edge 5 on show the published flags again.
+  release as in `Resets`_, every read from the first, accepted at edge 4,
+  shows the published flags by the rule above, unless a restart or
+  ``rst_acq_n`` holds the copies at zero, by the rules above.
 
 The corrected samples, ``cor_data`` and every other field do not depend on
 the flags. Release 1.0 has no clip flags and reads bits 18 and 19 as zero.
@@ -525,8 +539,15 @@ Once the flag is set the 32-bit count has passed 2\ :sup:`32` and restarted
 small, but the region is full, so n runs from 1 to *S* and the oldest word is
 at offset ``c mod S``, the write position. The flag and the count cross to
 ``clk_rd`` separately, so the status is read after the count. The data at
-those offsets is valid and stays so until the count passes them by *S*.
-Table entry *k* is valid when *k* is below the segment count.
+those offsets is valid and stays so until the word *S* places later is
+written, which the count shows within *N* = (``QUEUE_DEPTH`` + 1)
+``clk_acq`` periods + 60 ns. Table entry *k* is valid when *k* is below the
+segment count.
+
+Every count, table entry and status field shows what a sample word
+determines in reads accepted 1 us or more after the last word that it
+depends on is sampled, and what a frame determines 1 us or more after its
+strobe falls, while the reset pins are high.
 
 Order of events that can meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +565,8 @@ Order of events that can meet
    * - Read of the oldest words of a wrapped region
      - The word may already be replaced by a write that the count does not
        show yet. A reader that needs the oldest words reads the count again
-       after them and drops every word that the new count has passed by the
+       in a request accepted at least *N* (`Valid words`_) after the last
+       of them, and drops every word that the new count has passed by the
        region size.
    * - Table read while an entry is written
      - The entry is at or above the segment count, so its data is
@@ -623,9 +645,9 @@ ring cleared by its reset would otherwise pass one to the next channel.
 While ``ring_strobe_in`` is high the ring shifts ``ring_data_in`` in on each
 ``clk_ring`` edge. ``ring_strobe_out`` is ``ring_strobe_in`` delayed by one
 register. ``ring_data_out`` is the bit shifted out of the 280-bit register,
-registered, and is low while ``ring_strobe_in`` is low. With four channels in
-series the controller holds the strobe for 1,120 cycles and sends the last
-channel's part first.
+registered, and is low after each ``clk_ring`` edge that samples
+``ring_strobe_in`` low. With four channels in series the controller holds
+the strobe for 1,120 cycles and sends the last channel's part first.
 
 When the strobe falls, the last 280 bits received are copied into the hold
 register and sent to ``clk_acq`` if all of these hold:
@@ -668,25 +690,30 @@ half of each crossing with it synchronously and keep running.
      - Correction, envelope path, queues, counts, table and status counters
        cleared, ``cor_valid`` low, live configuration to its default, state
        armed after release. The sample bus is ignored while the reset is
-       seen. The ``clk_rd`` side holds its copies of counts and status at
-       zero while it sees the reset, and the published counts go to zero
-       only after it does. The ring side treats a transfer as still in
-       progress until the reset ends.
+       seen. The ``clk_rd`` side holds its copies of counts and status, all
+       but the ring error, at zero while it sees the reset, and the
+       published counts go to zero only after it does. The ring side treats
+       a transfer as still in progress until the reset ends.
    * - ``rst_rd_n``
      - Readout pipeline cleared, ``rd_req_ready`` and ``rd_rsp_valid`` low,
-       copies of counts and status zero. A clear handshake in progress
+       copies of counts and status zero while the reset is asserted. The
+       first request accepted after the release returns the published
+       counts, status and table entries, unless a restart or ``rst_acq_n``
+       holds the copies at zero. A clear handshake in progress
        completes after the release. Acquisition runs on.
    * - ``rst_ring_n``
      - Shift register, output registers and transfer state cleared, ring
-       error cleared. The strobe is ignored until it has been seen low. The
-       ``clk_acq`` side clears its receiving half without loading.
-       Acquisition and readout run on.
+       error cleared. Until the strobe has been seen low, the ring shifts
+       and passes it on, and its fall loads nothing and sets the ring
+       error. The ``clk_acq`` side clears its receiving half without
+       loading. Acquisition and readout run on.
 
 Counting the first rising edge of a clock at least 1 ns after its reset pin
-rises as edge 1, the first valid sample word is taken at edge 3 of
-``clk_acq``, ``rd_req_ready`` is high from edge 3 of ``clk_rd`` on (so the
-first request can be accepted at edge 4), and the ring takes a strobe that
-was low at edge 3 of ``clk_ring`` or later.
+rises as edge 1 (an edge less than 1 ns after it may also count as edge 1),
+the first valid sample word is taken at edge 3 of ``clk_acq``,
+``rd_req_ready`` is high from edge 3 of ``clk_rd`` on (so the first request
+can be accepted at edge 4), and the ring takes a strobe that was low at edge
+3 of ``clk_ring`` or later.
 
 Scan
 ----
@@ -706,8 +733,9 @@ that was armed before the frame can still read armed for a short time after
 its strobe falls, while the frame crosses to ``clk_acq`` and the cleared bit
 crosses back to ``clk_rd``. Status reads accepted from 300 ns after the
 strobe falls at the last channel of the chain show the restart (4
-``clk_ring`` cycles for the frame to take effect, then the synchronizer and
-the bound of one ``clk_acq`` period), so the wait for armed starts there.
+``clk_ring`` cycles for the frame to take effect, five ``clk_acq`` cycles for
+the state to reach the status, and the crossing bound), so the wait for
+armed starts there.
 
 After an ``rst_acq_n`` pulse the wait for armed starts when the pulse ends.
 A channel that was armed before the pulse can read armed only early in the

@@ -149,7 +149,12 @@ Crossings
      - Held data, qualified by the segment count
    * - ``clk_acq``
      - ``clk_rd``
-     - Status flags
+     - Acquisition state (armed, running, closed)
+     - Three-bit code that changes one bit per cycle, two-stage synchronizer,
+       decoded after it
+   * - ``clk_acq``
+     - ``clk_rd``
+     - Status flags (table full, overflow, wrap flags, clip flags)
      - Two-stage synchronizer each
    * - ``clk_acq``
      - ``clk_rd``
@@ -193,6 +198,35 @@ copies at zero from its third or fourth edge after the fall, at most 80 ns at
 restart clears them through the four-phase handshake, in which ``clk_rd``
 holds its copies at zero before ``clk_acq`` clears and releases them two
 cycles after it sees the request drop.
+
+A bank word and the count that covers it cross separately, so the interface
+gives the reader of the oldest words a wait *N*. The router's retire line
+steps a level's count ``QUEUE_DEPTH`` + 1 cycles after the word is offered
+to the queues, which covers a full queue, and a word that finds its queue
+empty is in the macro 2.5 cycles after it is offered. A word is therefore
+written at most ``QUEUE_DEPTH`` ``clk_acq`` cycles before its count steps,
+and the published count follows one cycle later. A count read accepted
+15 ns or more after that edge shows it (the crossing bound and under 1 ns
+between the two trees). A bank read accepted at a ``clk_rd`` edge takes the
+array at the falling edge of the next cycle, 30 ns later. A count read
+accepted (``QUEUE_DEPTH`` + 1) ``clk_acq`` periods and 45 ns after a bank
+read thus shows every write that the bank read saw. *N* is taken as
+(``QUEUE_DEPTH`` + 1) periods + 60 ns, 153 ns at depth 6 and 287 ns at
+depth 16, and the 15 ns over the sum cover the difference of the two clocks'
+arrivals at the macro pins.
+
+A restart reaches the ``clk_rd`` copies through the same retire line. The
+``clk_ring`` edge that samples the strobe low comes within 50 ns of the fall,
+the request is in ``clk_acq``'s first synchronizer stage within 15 ns and one
+period more, and the restart starts four cycles later, at most 132 ns after
+the fall. The path then takes no more words, and the last words offered pass
+the queues and the retire line. ``env_idle`` rises ``QUEUE_DEPTH`` + 2 cycles
+after the restart starts and the clear request one cycle later. Every read
+accepted 15 ns and one ``clk_rd`` cycle after the request rises finds the
+copies held at zero. Reads show zero from 100 ns + (``QUEUE_DEPTH`` + 8)
+``clk_acq`` periods after the fall, 287 ns at depth 6 and 420 ns at depth
+16. The interface states 340 ns + (``QUEUE_DEPTH`` - 6) periods, which keeps
+four ``clk_acq`` cycles in hand at every depth.
 
 Pipeline
 --------
@@ -1477,6 +1511,242 @@ Build and checks
 
 ``make ci`` runs 1.5's testbench, mutants and coverage in place of 1.4's,
 and its four-state check and white-box count. 1.4's run in ``make signoff``.
+
+Release 1.6: mended envelope, readout and crossings
+---------------------------------------------------
+
+Release 1.6 mends six faults that every release from 1.0 on carries (1.0
+without the clip flags). Each broke a rule of the interface specification or
+of the requirements. The block is laid out anew by the revision's flow with
+release 1.5's function and the RTL patch ``lp/pkd-1.6.patch``, applied after
+1.1's, 1.3's, 1.4's and 1.5's. Ports, pins, pin order, outline and supply pins
+stay those of release 1.0, and every limit of ``signoff/pkd_lp.limits.toml``
+holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Rule
+     - Fault
+     - Change
+   * - Segment table, Triggers
+     - With a column phase above 0 the aligner kept the start flag with the
+       held raw word until the next word completed an aligned word, and a
+       close dropped it, so a segment was recorded late or lost.
+     - The start leaves the aligner one cycle after its raw word, whatever
+       follows, and is not dropped by a close. Table word 2 is written from a
+       count of taken words in the cycle that the trigger is accepted, and
+       words 0 and 1 with the segment count step 13 or 14 cycles later.
+   * - Valid words, Levels
+     - Level 0 sent each word of a group to its bank when it was formed, while
+       its count covers whole groups only, so a group left open across a
+       pause overwrote up to three words that the count still showed valid.
+     - The level 0 writer holds an open group's words and offers the group in
+       the cycle that forms its last word. A 64-bit spill register takes the
+       words of the next group that come with the closing words of a start.
+   * - Read port, Resets
+     - After ``rst_rd_n`` the copies of counts and status stayed at zero
+       longer than ``rd_req_ready`` stayed low, so the first request read
+       zero.
+     - The ``clk_rd`` side takes ``clk_acq`` as running when its own reset
+       ends, and holds the copies through cycle 4 only, so the first request,
+       accepted at edge 4, returns the published values.
+   * - Acquisition states, Closed
+     - Closed was published at the edge after the stop reached the input
+       stage, with words and counts still in the pipeline.
+     - Closed is shown once the stop's close has left the trees and the
+       router is idle, at least two cycles after the last count change.
+   * - Acquisition states
+     - Armed, running and closed crossed as three plain bits, so a change of
+       two of them could be read half done.
+     - The state crosses as a three-bit code that changes one bit a cycle.
+   * - Scan (integration notes, Shift)
+     - Design assertions fired in scan shift and in the capture pulses
+       after it.
+     - Assertions are off from a scan shift to the next reset, by a
+       simulation-only flag that synthesis drops.
+
+Closed and the counts
+~~~~~~~~~~~~~~~~~~~~~
+
+A count is published one ``clk_acq`` cycle after it changes, and every
+crossing path is bounded by one period. The segment table raises closed at
+least two cycles after the last count change, and the state code takes it
+one cycle later, so closed is launched at least two periods after the last
+count. Under the one-period bound the count reaches the ``clk_rd``
+synchronizer at least 13 ns before closed can, which covers the skew between
+the two registers' clock pins (under 0.5 ns). A start that meets the stop's
+close in the pyramid sends the close one cycle later, so the segment count of
+the last segment also steps before the close leaves level 5. Closed rises 14 cycles after the stop reaches the input stage when no
+word is left to write, and 16 + ``QUEUE_DEPTH`` cycles when the stop word and
+closing words are written (22 cycles at depth 6, 32 at depth 16 in
+simulation).
+
+State code
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Status bits armed, running, closed
+   * - 001
+     - armed
+   * - 011
+     - running
+   * - 111
+     - closed
+   * - 000, 010, 110
+     - none (restarting)
+
+Each cycle the code steps one bit towards the state of the segment table.
+Every transition of the table's state is one step, so a status read lags the
+state by one ``clk_acq`` cycle at most, as before, and with each crossing path
+within one period at most one bit is in flight. Two changes are wider and
+both come while the ``clk_rd`` copies are held at zero: the clear of a
+restart sets 000 (from 110, 010 or 000), and ``rst_acq_n`` clears the
+published registers at its ninth edge, as for the counts. The codes 100 and
+101 never occur and read as none.
+
+Level 0 groups and the queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level 0 offers the four words of a group in the cycle that forms the last of
+them, to the four banks of one half, so the earlier words of a group wait one
+cycle at R0 = 4, up to three at R0 = 8, up to six at R0 = 16 in a steady
+stream, or as long as the input pauses. The last word and every count step
+keep their cycle. The model of the queues offers level 0's words the same
+way, and the worst occupancy at a spacing of 2 words or more stays 6, so
+``QUEUE_DEPTH`` 6 holds. The table of release 1.6:
+
+.. include:: generated/queue_occupancy_1.6.rst
+
+Testbench
+~~~~~~~~~
+
+The patch carries the testbench's new checks, each inside an existing run,
+since the sign-off allows twelve. Each fails on release 1.5's RTL and passes
+on 1.6's, and ``make lp16-faults-bad-case`` shows the failures on every
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Fault
+     - Run
+     - Check
+   * - Segment recorded late or lost
+     - ``+test=triggers``
+     - A trigger before a pause at phases 14, 5 and 0, with the status read
+       every ``clk_rd`` cycle: from 1 us after the trigger every read shows
+       the new segment count. A trigger on the last word before a stop, and
+       an acquisition of one word, at phases 12, 6 and 0: closed with the
+       right count and entry.
+   * - Open level 0 group
+     - ``+test=restart``
+     - After level 0 has wrapped at R0 = 4 and 8, one to three words between
+       pauses, then the count, the four oldest words and the count again:
+       every word that both counts show valid is the word of its index.
+   * - First read after ``rst_rd_n``
+     - ``+test=resets``
+     - Eight addresses (entries, status, counts), each with ``rst_rd_n`` low
+       for 200 to 298 ns and the request held: the first accepted read, at
+       edge 4, returns the published value.
+   * - Closed before the last counts
+     - ``+test=restart``
+     - Four stops at different ratios, phases and segment modes while a word
+       arrives every cycle: the six counts read after the first status read
+       that shows closed equal those read 2 us later.
+   * - State read half changed
+     - ``make state-crossing-sim``
+     - ``pkd_count_publish`` and ``pkd_count_receive`` with each status bit
+       on a wire of its own transport delay (0 to 13 ns, new at every
+       change), 600 state changes: every read shows at most one state, and
+       none only within 100 ns of a restart.
+   * - Assertions in shift
+     - ``+test=scan``
+     - 1,251 ``scan_clk`` pulses with random inputs, capture pulses on the
+       three clocks and then the resets: no assertion fires.
+
+Layout
+~~~~~~
+
+The revision's stage scripts in ``lp/`` and its constraints lay 1.6 out,
+with the settings file ``lp/pkd_lp16_settings.tcl``, which sources 1.4's and
+switches on four rules that 1.4's layout did not need. The revision's flow
+laid release 1.5's RTL out again and missed three sign-off items that 1.4 had
+met by margin alone, and the rules answer them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Setting
+     - Miss on the new netlist
+     - Rule
+   * - ``leaf_wire_floor``
+     - Clock slew at tt 164.9 ps (limit 150): a leaf gate copy drove two
+       table registers 240 um apart
+     - The leaf step sizes each cluster with at least its half-perimeter of
+       wire, which its fit (0.55 of it for a few pins) undercounted
+   * - ``lockups_on_free_leaves``
+     - Sign-off skew figure 0.612 ns (goal 0.6): a lockup latch on a gated
+       leaf opened 0.43 ns after its rising arrival
+     - Lockup latches hang on free leaves, since a clock gate's falling
+       edge comes 0.3 to 0.4 ns after its rising one at ss
+   * - ``shift_spread_leaves``
+     - Skew figure 0.712 ns: spare flops on their own ``clk_rd`` leaves
+       0.4 ns before the mean in shift
+     - After the feed match, a leaf whose registers all come over 0.25 ns
+       before the mean of every register gets a pad within 0.2 ns of slew
+       at ss, and a lockup latch that opens after every register moves a
+       stage up
+   * - ``stitch_guard_crossings``
+     - Crossings: a synchronizer's first stage ended the ``clk_rd`` domain
+       of a chain and fed a lockup latch, whose D is no scan pin
+     - Each domain of the stitch order ends on the nearest flop that is not
+       a first stage
+
+The ports, pins, pin order, outline and supply pins are those of release 1.0,
+held by the sign-off's frozen check and by the LEF comparison.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``lp/pkd_lp16.mk`` runs the revision's targets on ``build/pkd_lp16`` with
+1.6's patch list, settings, configuration and report folders.
+``signoff/pkd_lp16.toml`` includes the locked ``signoff/pkd_lp.limits.toml``.
+Its crossing list names the state code apart from the single-bit flags, each
+with its own reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Runs
+   * - ``make lp16-views``
+     - Synthesis to the hand-off views in ``build/pkd_lp16/handoff``
+   * - ``make lp16-signoff``
+     - The sign-off, ``lp16-checks`` (the checks of 1.4 on 1.6's database,
+       the power split by group on 1.6 alone), ``lp16-sim`` and the pictures
+   * - ``make lp16-sim``
+     - The four-state check, the white-box run and its bad cases, the scan
+       run in the four-state simulator, ``state-crossing-sim`` and
+       ``lp16-faults-bad-case``
+   * - ``make lp16-faults-bad-case``
+     - 1.6's testbench on 1.5's RTL, where each run with a new check must
+       fail on that check's message, and the state crossing on 1.5's modules
+   * - ``make lp16-ci``
+     - 1.6's bench, mutants and coverage, the gate proofs, the closing-edge
+       copy, the flow through scan stitching and its early check
+
+``make signoff`` builds and signs off 1.0, the 90 MHz grade and 1.6. The
+ECOs of releases 1.1 and 1.5 and the layout of 1.4 keep their targets and
+are left out, and the README names the commits at which they were signed
+off.
 
 Verification
 ------------
