@@ -244,3 +244,12 @@ measures them.
      - 0
      - 0
      - 668,745 um\ :sup:`2` cells, none added
+   * - `26 <026-release-1.6-layout.rst>`_
+     - eeda5fa to 2e30ca2
+     - release 1.6: mends in simulation, seven trial layouts of the revision's flow on new netlists, one whole sign-off (crossings failed) and partial ones
+     - +2.90 func ss, +1.42 shift ss
+     - 0
+     - +0.101 at ff
+     - 0
+     - 0
+     - 670,647 um\ :sup:`2` cells (provisional patch)

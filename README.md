@@ -13,7 +13,10 @@ outline and pins, and release 1.4 a revision of the 75 MHz block for less
 power, with clock gates on registers and on the macro clock pins, and spare
 cells. Release 1.4 supersedes release 1.3. Release 1.5 is a metal-only change
 of 1.4 that counts triggers in the closed state, made on 1.4's spare cells
-with 1.4's base layers.
+with 1.4's base layers. Release 1.6 is the power revision laid out anew with
+1.5's function and six faults of the envelope path, the readout and the
+crossings mended, which every earlier release carries; it replaces 1.4 and
+1.5.
 
 ![Routed design](doc/images/routed.png)
 
@@ -49,6 +52,9 @@ estimates.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 13 |
 
 ## Release 1.0
+
+Release 1.0 carries the faults that release 1.6 mends, but for the clip
+flags, which it does not have.
 
 Release 1.0 is commit 710fb9e. It is signed off by run 14,
 a `make signoff` from a clean checkout of that commit, which ends `SIGNOFF
@@ -88,6 +94,8 @@ Still open:
 
 ## Release 1.1
 
+Release 1.1 carries the six faults that release 1.6 mends.
+
 Release 1.1 is commit 2610b1f. It adds the clip flags, status bits 18 and 19
 (Haifal-PKD interface, Clip flags), as a functional ECO on the routed
 database of release 1.0, whose RTL, scripts and final DEF stay as released.
@@ -122,6 +130,9 @@ run 20, are [doc/images/placed_1.1.png](doc/images/placed_1.1.png) and
 [doc/images/routed_1.1.png](doc/images/routed_1.1.png).
 
 ## Release 1.2, the 90 MHz grade
+
+Release 1.2 carries the six faults that release 1.6 mends, since it has 1.1's
+function.
 
 Release 1.2 (`pkd_90`) is commit 53a3e4d. It runs `clk_acq` at 90 MHz
 (11.111 ns) with the function of release 1.1, cycle for cycle. Run 18, a
@@ -177,6 +188,8 @@ Still open in the grade:
   from 26.7 ns at 75 MHz, by the plan's count of edges.
 
 ## Release 1.4, the power revision
+
+Release 1.4 carries the six faults that release 1.6 mends.
 
 Release 1.4 (`pkd_lp`) is commit e86169c. It is the 75 MHz block with the
 function of release 1.1, cycle for cycle, laid out anew for less power in the
@@ -263,6 +276,8 @@ md5 dc5066947fa127999fbec941b593fcbf.
 
 ## Release 1.5, the metal-only ECO
 
+Release 1.5 carries the six faults that release 1.6 mends.
+
 Release 1.5 (`pkd_lp_eco`) counts every trigger on a valid word in the
 closed state, after a stop and before the restart, in the ignored-trigger
 count of the status word (interface, Triggers), which releases 1.0 to 1.4
@@ -329,15 +344,14 @@ Still open in release 1.5:
   run. Survivors 0 and 95 stand, as do the other 1.4 items (SRAM estimates,
   the macro gates' proofs, no shift-only hold exception).
 
-### Release 1.5 in `make signoff`
+### Releases 1.1, 1.4 and 1.5 outside `make signoff`
 
-`make signoff` signs off 1.5 last, after 1.4, with `signoff/pkd_lp_eco.toml`,
-whose verdict must be `SIGNOFF PASS`, and runs on it the own checks of the
-revision with the LEF held to 1.4's byte for byte, the clock comparison with
-1.4 on both extractions, the li1 check and its bad cases, the spare check
-with the cells taken and its bad case, the paths through the new gates, the
-four-state check and the white-box run of the 1.5 sources, and the marked
-routed pictures.
+`make signoff` no longer builds the ECOs of releases 1.1 and 1.5 or the
+layout of 1.4, which release 1.6 does not need. Their scripts, patches and
+targets stay in the tree (`make eco-signoff`, `make lp-signoff`, `make
+lp-eco-signoff`), outside the build and CI, and each was signed off by a
+`make signoff` from a clean checkout of its commit: 1.1 at 2610b1f (run 16),
+1.4 at e86169c (run 22) and 1.5 at 9c78087 (run 25).
 
 ## Layout of the repository
 
@@ -350,7 +364,7 @@ routed pictures.
 | `tests/cases/` | Generated test cases and hand-written bad inputs |
 | `constraints/` | One SDC per mode (`func`, `shift`), and the pairs of the 90 MHz grade and the power revision |
 | `grade/` | The 90 MHz grade's make targets and flow settings |
-| `lp/` | The power revision's RTL patches, make targets, flow settings, own stage scripts and the proofs of the macro clock gates |
+| `lp/` | The power revision's RTL patches (1.3, 1.4 and 1.6), make targets, flow settings, own stage scripts and the proofs of the macro clock gates |
 | `eco/` | The release 1.1 and 1.5 patches, the spare logic of 1.5, and their make targets |
 | `flow/` | One Tcl script per layout stage, and the project's own checks |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -373,7 +387,8 @@ make eco-views   # release 1.1: the ECO on 1.0's final database and its hand-off
 make grade-views # release 1.2: the 90 MHz grade laid out in build/pkd_90, and its hand-off
 make lp-views    # release 1.4: the power revision laid out in build/pkd_lp, and its hand-off
 make lp-eco-views # release 1.5: the metal-only ECO on 1.4's final database, and its hand-off
-make signoff     # everything from a clean checkout, 1.0, 1.1, 1.2, 1.4 and 1.5, the sign-off and the own checks
+make lp16-views  # release 1.6: the power revision with 1.6's RTL laid out in build/pkd_lp16, and its hand-off
+make signoff     # everything from a clean checkout, 1.0, 1.2 and 1.6, the sign-off and the own checks
 ```
 
 `make ci` runs `signoff run signoff/pkd.toml --only
@@ -388,14 +403,17 @@ reset on a copy of the RTL whose `rd_rsp_valid` has no reset
 simulator, which deposits counts close to 2^32 inside the design and reads
 them across the wrap, and the same run on three faulty copies of the RTL
 (`tests/cases/deposit_bad_*.patch`), which must fail. Then it applies the
-release 1.1 patch and the power revision's two patches to a copy of the
-sources, and the 1.5 patch to another, runs the sign-off's lock, design,
-bench, mutants and coverage on the 1.5 copy, the proofs of the macro clock gates with the three copies that they must
-refuse, the copy without the closing edge that the scan run must fail, the
-revision's flow through scan stitching with its floorplan and scan check,
-`signoff run --early` on that placement, and the four-state check and the
-white-box run of the 1.5 copy. The benches of releases 1.1, 1.2 and 1.4, with
-their mutants and coverage, run in `make signoff`. At dec7a28 it passed in 889 s (15 minutes) with an empty HOME at 8 threads, with release 1.5's bench, mutants and coverage in place of 1.4's (1,697 s at 4 threads beside the release run, at cdb569b). `.ci/run` first checks that the tools of
+release 1.1 patch, the power revision's two patches, the 1.5 patch and the
+1.6 patch to a copy of the sources, and runs on it the sign-off's lock,
+design, bench, mutants and coverage, the proofs of the macro clock gates with
+the three copies that they must refuse, the copy without the closing edge
+that the scan run must fail, the revision's flow through scan stitching with
+its floorplan and scan check, `signoff run --early` on that placement, the
+four-state check, the white-box run and its bad copies, the scan run in the
+four-state simulator, the state crossing, and the runs with 1.6's new checks
+on 1.5's RTL, which must fail (`make lp16-sim`). The grade's bench runs in
+`make signoff`. At b4659fc it passed in 1,271 s (21 minutes) with an empty
+HOME at 8 threads, beside trial layouts. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
@@ -406,20 +424,18 @@ corner (a second time on the sign-off's extraction), the hold-repair cell share 
 scan shift through every chain. Each own check has a bad input under
 `tests/cases/` that it is seen to reject (`make checks-bad-cases`).
 
-For the grade, `make signoff` runs after release 1.1 the grade's hand-off
+For the grade, `make signoff` runs after release 1.0 the grade's hand-off
 views, the whole sign-off with `signoff/pkd_90.toml`, and the same own
 checks on its final stage, with the comparison of its LEF with 1.0's (and a
 bad LEF that must fail), the functional slack after every stage, and the
 four-state check and white-box run at 11.111 ns.
 
-For the power revision, `make signoff` runs after the grade the revision's
-hand-off views, the whole sign-off with `signoff/pkd_lp.toml`, whose verdict
-must be `SIGNOFF PASS` (`flow/open_items.py`, with a bad case open on the
-power goal alone), the same own checks with the LEF comparison, the spare
-check and its two bad cases, the slack after every stage, the power split of
-1.1 and of the revision with the macros by port, the equivalence of the
-revision's netlist with 1.1's RTL and its broken copies, the proofs of the
-macro clock gates and their bad copies, the copy without the closing edge,
-the gate enable slack, the macro pins' latency, the bank duty with the gain
-by phase, the four-state check and white-box run of the revision's sources,
-and the layout pictures of 1.1 and of the revision.
+For release 1.6, `make signoff` runs after the grade 1.6's hand-off views,
+the whole sign-off with `signoff/pkd_lp16.toml`, whose verdict must be
+`SIGNOFF PASS`, the revision's own checks on 1.6's database (utilization,
+clocks on both extractions, scan shift, floorplan and scan rules, the LEF
+against 1.0's and its bad LEF, the spare check and its bad cases, the slack
+after every stage, the power split with the macros by port, the proofs of
+the macro clock gates and their bad copies, the copy without the closing
+edge, the gate enable slack, the macro pins' latency and the bank duty),
+`make lp16-sim`, and the layout pictures.
