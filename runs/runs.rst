@@ -253,3 +253,12 @@ measures them.
      - 0
      - 0
      - 670,647 um\ :sup:`2` cells (provisional patch)
+   * - `27 <027-release-1.6.rst>`_
+     - ecb1215
+     - release 1.6, make signoff from a clean checkout: PASS for 1.0, 1.2 and 1.6, DEFs of 1.0 and 1.2 as released; own clock check of 1.6 open on the sign-off's extraction (clk_rd 0.620 ns)
+     - +2.90 func ss, +1.42 shift ss
+     - 0
+     - +0.101 at ff
+     - 0
+     - 0
+     - 672,998 um\ :sup:`2` cells

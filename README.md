@@ -353,6 +353,89 @@ lp-eco-signoff`), outside the build and CI, and each was signed off by a
 `make signoff` from a clean checkout of its commit: 1.1 at 2610b1f (run 16),
 1.4 at e86169c (run 22) and 1.5 at 9c78087 (run 25).
 
+## Release 1.6, mended envelope, readout and crossings
+
+Release 1.6 (`pkd_lp16`) is commit ecb1215. It is the power revision with
+release 1.5's function and six faults mended that every earlier release
+carries, laid out anew by the revision's flow in the outline, pins, pin
+order and supply pins of 1.0. Run 27, a `make signoff` from a clean checkout
+of that commit, rebuilt 1.0 and the 90 MHz grade to their released final
+DEFs and ends `SIGNOFF PASS` on `pkd`, `pkd_90` and `pkd_lp16`, but one own
+check of 1.6 failed, so release 1.6 is not signed off: the project's clock
+check on the sign-off's extraction reads `clk_rd` skew 0.620 ns at ss against
+0.6, from the clk1 pin of a north bank to a south strip capture register
+(0.544 ns on the flow's extraction; the sign-off's own skew figure, on
+registers alone, 0.541 ns). The miss stands in `signoff/pending`. 1.6's
+final DEF at 8 threads has the md5 601a92ba95a77076b670f3a54c2c5dc7.
+
+| Fault (interface rule) | Mend |
+| --- | --- |
+| A segment with a column phase above 0 was recorded only when the next valid word arrived, and lost if a stop came first (Segment table, Triggers) | The start leaves the aligner whatever follows; table word 2 is written when the trigger is accepted, words 0 and 1 and the count 13 or 14 cycles later |
+| Level 0 overwrote words that its count showed valid while the input paused inside a group (Valid words, Levels) | Level 0 holds an open group and sends it when its last word forms |
+| The first read after `rst_rd_n` returned zero for entries, counts and status (Read port, Resets) | The copies hold the published values by the first request, at edge 4 |
+| Closed was shown before the last words and counts (Acquisition states) | Closed follows the idle router, two cycles after the last count |
+| Armed, running and closed crossed as three plain bits (Acquisition states) | A three-bit state code that changes one bit a cycle |
+| Design assertions fired in scan shift (integration notes, Shift) | Assertions are off from a shift to the next reset |
+
+The RTL, model and testbench change is `lp/pkd-1.6.patch`, applied after
+1.5's. Each new check of the testbench fails on 1.5's RTL and passes on
+1.6's (`make lp16-faults-bad-case`), and the state crossing is simulated
+with a delay on every status bit (`make state-crossing-sim`). The layout
+needed four rules that 1.4 had not (`lp/pkd_lp16_settings.tcl`): leaf
+clusters sized with their half-perimeter of wire, lockup latches on free
+leaves, early leaves padded in shift, and no synchronizer first stage at
+the end of a chain's domain. The plan (Release 1.6), the integration notes
+(Release 1.6), the design review (F1 to F5) and runs 26 and 27 give the
+details. Figures are from run 27 on the sign-off's extraction, beside 1.5's
+(run 24), unless the flow's is named.
+
+![Routed release 1.6](doc/images/routed_1.6.png)
+
+The placed layout with units in colour is in
+[doc/images/placed_1.6.png](doc/images/placed_1.6.png).
+
+| Target | Limit | 1.5 (run 24) | 1.6 (run 27) |
+| --- | --- | --- | --- |
+| Power at the workload | at most 104.0 mW | 90.76 mW | 92.21 mW (macros an estimate) |
+| Setup, func at ss / tt / ff | met with 5% OCV and uncertainty | +2.909 / +5.174 / +5.556 ns | +2.903 / +5.074 / +5.488 ns |
+| Setup, shift at ss / tt / ff | met | +1.062 / +6.841 / +9.109 ns | +1.424 / +7.184 / +9.417 ns |
+| Hold, func at ss / tt / ff | met | +0.310 / +0.160 / +0.098 ns | +0.490 / +0.206 / +0.101 ns |
+| Hold, shift at ss / tt / ff | met | +0.465 / +0.202 / +0.098 ns | +0.490 / +0.206 / +0.101 ns |
+| Hold-repair share of cell area | under 8% per corner | 1.42% (1,417 cells) | 1.55% (1,627 cells); at most 0.59% needed |
+| `clk_acq` insertion at ss / tt / ff, flow's extraction | at most 3.5 ns (3.35 ns at ss kept) | 3.186 / 1.738 / 1.153 ns | 3.106 / 1.695 / 1.128 ns |
+| Skew per domain, own check with macro pins, flow / sign-off extraction | 0.6 ns | 0.463 / 0.450 ns | 0.544 / 0.620 ns (`clk_rd` at ss), open |
+| Sign-off's skew figure, clock slew at tt | 0.6 ns, 150 ps | 0.566 ns, 144.1 ps | 0.541 ns, 132.3 ps |
+| Static IR drop | 3% per rail | 0.196% | 0.194% |
+| Cells, cell area | ceiling 72,000 | 36,188 synthesized; 668,745 um2 | 36,075 synthesized; 672,998 um2 |
+| Scan chains, spares | eight within 5%; about 1% | as 1.4; 96 clusters | eight, lockups on free leaves; 96 clusters |
+| DRC, LVS, antennas | clean | clean | clean |
+| Outline, pins, LEF | those of 1.0 | as 1.4 | frozen ports, pins, pin order and outline pass; LEF equal to 1.0's |
+| Throughput and readout | 16 a cycle, one word a cycle, latency at most 4 | 16, no word lost; 1; 3 | 16, no word lost; 1; 3 |
+| Testbench | 12 runs under 40 s | 12 runs | 12 runs, new checks failing on 1.5's RTL |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 98.852 / 98.408% | 29 of 30, 19 of 20; 97.995 / 97.384% |
+
+Still open in release 1.6:
+
+- The own clock check on the sign-off's extraction (`clk_rd` 0.620 ns at ss).
+  The fix is a tree rule for the leaves of the macro read gates and a new
+  layout (run 27).
+- The design review's case F5: `rst_acq_n` falling during a clear handshake
+  races the request's drop to `clk_rd`, as in every earlier release.
+- The first read after `rst_rd_n` returns published values because the
+  `clk_rd` period (20 ns) is longer than the crossing bound and the trees'
+  difference; a `clk_rd` faster than about 70 MHz would lose that margin.
+- Survivors 1 and 95; the one-word acquisition's segment count is read at its
+  end, not in the first status read that shows closed (design review F1);
+  the state crossing's bench holds every state for at least 8 `clk_acq`
+  cycles; the wait for the oldest words and the 1 us rule rest on the plan's
+  derivation and were not measured at `QUEUE_DEPTH` 16.
+- `make bench-verilator` fails runs 3, 6 and 8 at start-up with its own
+  seeds on 1.5's and 1.6's sources alike (run 26); the sign-off's runs pass.
+- The items of 1.4 and 1.5 that no fault here touched: SRAM figures are
+  estimates, no spare cluster is in the north strip, the macro gates' proofs
+  leave out shift, power-up and delays, and no shift-only hold exception is
+  written.
+
 ## Layout of the repository
 
 | Folder | Contents |
