@@ -495,8 +495,9 @@ its floorplan and scan check, `signoff run --early` on that placement, the
 four-state check, the white-box run and its bad copies, the scan run in the
 four-state simulator, the state crossing, and the runs with 1.6's new checks
 on 1.5's RTL, which must fail (`make lp16-sim`). The grade's bench runs in
-`make signoff`. At b4659fc it passed in 1,271 s (21 minutes) with an empty
-HOME at 8 threads, beside trial layouts. `.ci/run` first checks that the tools of
+`make signoff`. At 7c39cce, whose code is that of release 1.6, it passed in
+1,433 s with an empty HOME at 8 threads beside the release run, and at b4659fc
+in 1,271 s beside trial layouts, over the 20 minutes aimed at. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
