@@ -1675,7 +1675,7 @@ Layout
 
 The revision's stage scripts in ``lp/`` and its constraints lay 1.6 out,
 with the settings file ``lp/pkd_lp16_settings.tcl``, which sources 1.4's and
-switches on four rules that 1.4's layout did not need. The revision's flow
+switches on five rules that 1.4's layout did not need. The revision's flow
 laid release 1.5's RTL out again and missed three sign-off items that 1.4 had
 met by margin alone, and the rules answer them.
 
@@ -1703,6 +1703,12 @@ met by margin alone, and the rules answer them.
        before the mean of every register gets a pad within 0.2 ns of slew
        at ss, and a lockup latch that opens after every register moves a
        stage up
+   * - ``shift_spread_macros``
+     - Own clock check on the sign-off's extraction: ``clk_rd`` skew
+       0.620 ns at ss, from a north bank's read clock pin to a south strip
+       capture register
+     - The leaves of the macro read gates join the rule above, so their
+       clock pins come within 0.4 ns of the latest register
    * - ``stitch_guard_crossings``
      - Crossings: a synchronizer's first stage ended the ``clk_rd`` domain
        of a chain and fed a lockup latch, whose D is no scan pin

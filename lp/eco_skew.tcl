@@ -318,7 +318,9 @@ if {[info exists ::shift_spread_leaves] && $::shift_spread_leaves} {
         if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
         set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
         if {![llength $loads]} continue
-        if {[llength [lmap term $loads { expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]} }]]} continue
+        # a macro clock pin counts in the domain's skew too, in builds that set shift_spread_macros
+        set macro_loads [llength [lmap term $loads { expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]} }]]
+        if {$macro_loads && !([info exists ::shift_spread_macros] && $::shift_spread_macros)} continue
         set pins [lmap term $loads { get_pins [$term getName] }]
         if {[llength [lmap pin $pins { expr {[dict exists $sinks [get_full_name $pin]] ? [continue] : $pin} }]]} continue
         if {[llength [lsearch -all -glob [lmap pin $pins { get_full_name $pin }] */GATE_N]]} continue

@@ -12,3 +12,6 @@ set ::shift_spread_leaves 1
 
 # no synchronizer's first stage ends a domain in a scan chain, where it would feed a lockup latch
 set ::stitch_guard_crossings 1
+
+# the macro read clock pins join that rule, since the own clock check counts them in their domain
+set ::shift_spread_macros 1
