@@ -139,7 +139,15 @@ with bit 0 or bit 1 low).
 What failed or went unchecked
 -----------------------------
 
-- The own clock check on the sign-off's extraction (above).
+- The own clock check on the sign-off's extraction (above). After the run,
+  4e4261b let the tree match pad the macro read gates' leaves as well. On a
+  development layout of that commit (final DEF
+  8e3978a3d6ba556031c964735aebe059) the four north read gates' leaves took
+  ``clkbuf_16`` pads, the own check on the sign-off's extraction read
+  ``clk_rd`` 0.388 / 0.244 / 0.166 ns at ss / tt / ff and passed, and the
+  sign-off's clocks, slack, electrical and macros checks passed with the
+  register figures of run 27. No whole sign-off or release run was made of
+  that layout.
 - The release run first started at b4659fc was stopped after four minutes,
   when the partial sign-off of that layout read a skew figure of 0.6002 ns
   (run 26).

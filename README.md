@@ -416,9 +416,11 @@ The placed layout with units in colour is in
 
 Still open in release 1.6:
 
-- The own clock check on the sign-off's extraction (`clk_rd` 0.620 ns at ss).
-  The fix is a tree rule for the leaves of the macro read gates and a new
-  layout (run 27).
+- The own clock check on the sign-off's extraction (`clk_rd` 0.620 ns at ss,
+  run 27). Commit 4e4261b pads the leaves of the macro read gates as well;
+  on a development layout of that commit the check reads 0.388 ns and the
+  sign-off's clocks, slack, electrical and macros checks pass, but no
+  release run has signed that layout off.
 - The design review's case F5: `rst_acq_n` falling during a clear handshake
   races the request's drop to `clk_rd`, as in every earlier release.
 - The first read after `rst_rd_n` returns published values because the
