@@ -11,6 +11,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach port {clk0 clk1} {
         set driver [[[[$inst findITerm $port] getNet] getFirstOutput] getInst]
+        # a clock buffer that a tree match put after the gate is passed over
+        while {[string match *__clkbuf_* [[$driver getMaster] getName]]} {
+            set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+        }
         if {![string match *__sdlclkp_* [[$driver getMaster] getName]]} {
             error "[$inst getName]/$port is driven by [$driver getName], not a clock gate"
         }
