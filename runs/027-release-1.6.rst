@@ -146,8 +146,7 @@ What failed or went unchecked
   ``clkbuf_16`` pads, the own check on the sign-off's extraction read
   ``clk_rd`` 0.388 / 0.244 / 0.166 ns at ss / tt / ff and passed, and the
   sign-off's clocks, slack, electrical and macros checks passed with the
-  register figures of run 27. No whole sign-off or release run was made of
-  that layout.
+  register figures of run 27. Run 28 is the make signoff of that layout.
 - The release run first started at b4659fc was stopped after four minutes,
   when the partial sign-off of that layout read a skew figure of 0.6002 ns
   (run 26).

@@ -262,3 +262,12 @@ measures them.
      - 0
      - 0
      - 672,998 um\ :sup:`2` cells
+   * - `28 <028-release-1.6-signoff.rst>`_
+     - 6d91a10
+     - release 1.6, make signoff from a clean checkout: PASS for 1.0, 1.2 and 1.6, own clock check of 1.6 passing; the gate slack script stopped at a pad (fixed at c04d92c, passing on this database)
+     - +2.90 func ss, +1.42 shift ss
+     - 0
+     - +0.101 at ff
+     - 0
+     - 0
+     - 673,098 um\ :sup:`2` cells

@@ -71,7 +71,7 @@ pkd_lp16,bench_acq_samples_per_cycle,16
 pkd_lp16,bench_lost_words,0
 pkd_lp16,bench_rd_latency_cycles,3
 pkd_lp16,bench_rd_words_per_cycle,1
-pkd_lp16,cell_area_um2,672998
+pkd_lp16,cell_area_um2,673098
 pkd_lp16,core_area_um2,5.79981e+06
 pkd_lp16,die_area_um2,5.90507e+06
 pkd_lp16,excepted_endpoints,5366
@@ -79,11 +79,11 @@ pkd_lp16,exceptions,18
 pkd_lp16,hold_slack_ns,0.101026
 pkd_lp16,max_delays_ns,13.333
 pkd_lp16,period_ns,13.333
-pkd_lp16,power_mw,92.2097
+pkd_lp16,power_mw,92.2119
 pkd_lp16,setup_slack_ns,1.42393
 pkd_lp16,synth_cells,36067
 pkd_lp16,timed_endpoints,48843
-pkd_lp16,wire_length_um,4.62307e+06
+pkd_lp16,wire_length_um,4.62311e+06
 pkd_lp_eco,bench_acq_samples_per_cycle,16
 pkd_lp_eco,bench_lost_words,0
 pkd_lp_eco,bench_rd_latency_cycles,3

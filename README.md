@@ -355,18 +355,21 @@ lp-eco-signoff`), outside the build and CI, and each was signed off by a
 
 ## Release 1.6, mended envelope, readout and crossings
 
-Release 1.6 (`pkd_lp16`) is commit ecb1215. It is the power revision with
+Release 1.6 (`pkd_lp16`) is commit 6d91a10. It is the power revision with
 release 1.5's function and six faults mended that every earlier release
 carries, laid out anew by the revision's flow in the outline, pins, pin
-order and supply pins of 1.0. Run 27, a `make signoff` from a clean checkout
+order and supply pins of 1.0. Run 28, a `make signoff` from a clean checkout
 of that commit, rebuilt 1.0 and the 90 MHz grade to their released final
-DEFs and ends `SIGNOFF PASS` on `pkd`, `pkd_90` and `pkd_lp16`, but one own
-check of 1.6 failed, so release 1.6 is not signed off: the project's clock
-check on the sign-off's extraction reads `clk_rd` skew 0.620 ns at ss against
-0.6, from the clk1 pin of a north bank to a south strip capture register
-(0.544 ns on the flow's extraction; the sign-off's own skew figure, on
-registers alone, 0.541 ns). The miss stands in `signoff/pending`. 1.6's
-final DEF at 8 threads has the md5 601a92ba95a77076b670f3a54c2c5dc7.
+DEFs and ends `SIGNOFF PASS` on `pkd`, `pkd_90` and `pkd_lp16`, and every own
+check passed but the gate enable slack script, which stopped at a pad that
+the tree match puts between a read gate and its macro pin. The script passes
+over clock buffers since c04d92c and passes on run 28's database, but no whole
+`make signoff` at that commit has run, so the item stands in
+`signoff/pending`. 1.6's final DEF at 8 threads has the md5
+8e3978a3d6ba556031c964735aebe059. Run 27, at ecb1215, had failed the own
+clock check on the sign-off's extraction (`clk_rd` skew 0.620 ns at ss, from
+a north bank's read clock pin to a south strip capture register); 4e4261b
+pads the macro read gates' leaves as well.
 
 | Fault (interface rule) | Mend |
 | --- | --- |
@@ -394,7 +397,7 @@ details. Figures are from run 27 on the sign-off's extraction, beside 1.5's
 The placed layout with units in colour is in
 [doc/images/placed_1.6.png](doc/images/placed_1.6.png).
 
-| Target | Limit | 1.5 (run 24) | 1.6 (run 27) |
+| Target | Limit | 1.5 (run 24) | 1.6 (runs 27 and 28) |
 | --- | --- | --- | --- |
 | Power at the workload | at most 104.0 mW | 90.76 mW | 92.21 mW (macros an estimate) |
 | Setup, func at ss / tt / ff | met with 5% OCV and uncertainty | +2.909 / +5.174 / +5.556 ns | +2.903 / +5.074 / +5.488 ns |
@@ -403,10 +406,10 @@ The placed layout with units in colour is in
 | Hold, shift at ss / tt / ff | met | +0.465 / +0.202 / +0.098 ns | +0.490 / +0.206 / +0.101 ns |
 | Hold-repair share of cell area | under 8% per corner | 1.42% (1,417 cells) | 1.55% (1,627 cells); at most 0.59% needed |
 | `clk_acq` insertion at ss / tt / ff, flow's extraction | at most 3.5 ns (3.35 ns at ss kept) | 3.186 / 1.738 / 1.153 ns | 3.106 / 1.695 / 1.128 ns |
-| Skew per domain, own check with macro pins, flow / sign-off extraction | 0.6 ns | 0.463 / 0.450 ns | 0.544 / 0.620 ns (`clk_rd` at ss), open |
+| Skew per domain, own check with macro pins, flow / sign-off extraction | 0.6 ns | 0.463 / 0.450 ns | 0.375 / 0.388 ns (`clk_rd` at ss, run 28; 0.544 / 0.620 in run 27) |
 | Sign-off's skew figure, clock slew at tt | 0.6 ns, 150 ps | 0.566 ns, 144.1 ps | 0.541 ns, 132.3 ps |
 | Static IR drop | 3% per rail | 0.196% | 0.194% |
-| Cells, cell area | ceiling 72,000 | 36,188 synthesized; 668,745 um2 | 36,075 synthesized; 672,998 um2 |
+| Cells, cell area | ceiling 72,000 | 36,188 synthesized; 668,745 um2 | 36,075 synthesized; 673,098 um2 |
 | Scan chains, spares | eight within 5%; about 1% | as 1.4; 96 clusters | eight, lockups on free leaves; 96 clusters |
 | DRC, LVS, antennas | clean | clean | clean |
 | Outline, pins, LEF | those of 1.0 | as 1.4 | frozen ports, pins, pin order and outline pass; LEF equal to 1.0's |
@@ -416,11 +419,8 @@ The placed layout with units in colour is in
 
 Still open in release 1.6:
 
-- The own clock check on the sign-off's extraction (`clk_rd` 0.620 ns at ss,
-  run 27). Commit 4e4261b pads the leaves of the macro read gates as well;
-  on a development layout of that commit the check reads 0.388 ns and the
-  sign-off's clocks, slack, electrical and macros checks pass, but no
-  release run has signed that layout off.
+- A `make signoff` from a clean checkout at c04d92c or later, in which the
+  gate enable slack script passes as well (run 28).
 - The design review's case F5: `rst_acq_n` falling during a clear handshake
   races the request's drop to `clk_rd`, as in every earlier release.
 - The first read after `rst_rd_n` returns published values because the
