@@ -271,3 +271,12 @@ measures them.
      - 0
      - 0
      - 673,098 um\ :sup:`2` cells
+   * - `29 <029-release-1.6-signoff.rst>`_
+     - 7b0ff28
+     - release 1.6, make signoff from a clean checkout: PASS for 1.0, 1.2 and 1.6 with every own check passing; DEFs of 1.0, 1.2 and 1.6 equal to run 28's
+     - +2.90 func ss, +1.42 shift ss
+     - 0
+     - +0.101 at ff
+     - 0
+     - 0
+     - 673,098 um\ :sup:`2` cells

@@ -355,21 +355,15 @@ lp-eco-signoff`), outside the build and CI, and each was signed off by a
 
 ## Release 1.6, mended envelope, readout and crossings
 
-Release 1.6 (`pkd_lp16`) is commit 6d91a10. It is the power revision with
+Release 1.6 (`pkd_lp16`) is commit 7b0ff28. It is the power revision with
 release 1.5's function and six faults mended that every earlier release
 carries, laid out anew by the revision's flow in the outline, pins, pin
-order and supply pins of 1.0. Run 28, a `make signoff` from a clean checkout
+order and supply pins of 1.0. Run 29, a `make signoff` from a clean checkout
 of that commit, rebuilt 1.0 and the 90 MHz grade to their released final
-DEFs and ends `SIGNOFF PASS` on `pkd`, `pkd_90` and `pkd_lp16`, and every own
-check passed but the gate enable slack script, which stopped at a pad that
-the tree match puts between a read gate and its macro pin. The script passes
-over clock buffers since c04d92c and passes on run 28's database, but no whole
-`make signoff` at that commit has run, so the item stands in
-`signoff/pending`. 1.6's final DEF at 8 threads has the md5
-8e3978a3d6ba556031c964735aebe059. Run 27, at ecb1215, had failed the own
-clock check on the sign-off's extraction (`clk_rd` skew 0.620 ns at ss, from
-a north bank's read clock pin to a south strip capture register); 4e4261b
-pads the macro read gates' leaves as well.
+DEFs and ends `SIGNOFF PASS` on `pkd`, `pkd_90` and `pkd_lp16`, with every
+own check passing. 1.6's final DEF at 8 threads has the md5
+8e3978a3d6ba556031c964735aebe059, equal to that of run 28 at 6d91a10, whose
+RTL, constraints and layout settings 7b0ff28 keeps. No item is pending.
 
 | Fault (interface rule) | Mend |
 | --- | --- |
@@ -388,8 +382,8 @@ needed four rules that 1.4 had not (`lp/pkd_lp16_settings.tcl`): leaf
 clusters sized with their half-perimeter of wire, lockup latches on free
 leaves, early leaves padded in shift, and no synchronizer first stage at
 the end of a chain's domain. The plan (Release 1.6), the integration notes
-(Release 1.6), the design review (F1 to F5) and runs 26 and 27 give the
-details. Figures are from run 27 on the sign-off's extraction, beside 1.5's
+(Release 1.6), the design review (F1 to F5) and runs 26 to 29 give the
+details. Figures are from run 29 on the sign-off's extraction, beside 1.5's
 (run 24), unless the flow's is named.
 
 ![Routed release 1.6](doc/images/routed_1.6.png)
@@ -397,7 +391,7 @@ details. Figures are from run 27 on the sign-off's extraction, beside 1.5's
 The placed layout with units in colour is in
 [doc/images/placed_1.6.png](doc/images/placed_1.6.png).
 
-| Target | Limit | 1.5 (run 24) | 1.6 (runs 27 and 28) |
+| Target | Limit | 1.5 (run 24) | 1.6 (run 29) |
 | --- | --- | --- | --- |
 | Power at the workload | at most 104.0 mW | 90.76 mW | 92.21 mW (macros an estimate) |
 | Setup, func at ss / tt / ff | met with 5% OCV and uncertainty | +2.909 / +5.174 / +5.556 ns | +2.903 / +5.074 / +5.488 ns |
@@ -406,7 +400,7 @@ The placed layout with units in colour is in
 | Hold, shift at ss / tt / ff | met | +0.465 / +0.202 / +0.098 ns | +0.490 / +0.206 / +0.101 ns |
 | Hold-repair share of cell area | under 8% per corner | 1.42% (1,417 cells) | 1.55% (1,627 cells); at most 0.59% needed |
 | `clk_acq` insertion at ss / tt / ff, flow's extraction | at most 3.5 ns (3.35 ns at ss kept) | 3.186 / 1.738 / 1.153 ns | 3.106 / 1.695 / 1.128 ns |
-| Skew per domain, own check with macro pins, flow / sign-off extraction | 0.6 ns | 0.463 / 0.450 ns | 0.375 / 0.388 ns (`clk_rd` at ss, run 28; 0.544 / 0.620 in run 27) |
+| Skew per domain, own check with macro pins, flow / sign-off extraction | 0.6 ns | 0.463 / 0.450 ns | 0.375 / 0.388 ns (`clk_rd` at ss) |
 | Sign-off's skew figure, clock slew at tt | 0.6 ns, 150 ps | 0.566 ns, 144.1 ps | 0.541 ns, 132.3 ps |
 | Static IR drop | 3% per rail | 0.196% | 0.194% |
 | Cells, cell area | ceiling 72,000 | 36,188 synthesized; 668,745 um2 | 36,075 synthesized; 673,098 um2 |
@@ -419,8 +413,6 @@ The placed layout with units in colour is in
 
 Still open in release 1.6:
 
-- A `make signoff` from a clean checkout at c04d92c or later, in which the
-  gate enable slack script passes as well (run 28).
 - The design review's case F5: `rst_acq_n` falling during a clear handshake
   races the request's drop to `clk_rd`, as in every earlier release.
 - The first read after `rst_rd_n` returns published values because the
@@ -497,9 +489,9 @@ its floorplan and scan check, `signoff run --early` on that placement, the
 four-state check, the white-box run and its bad copies, the scan run in the
 four-state simulator, the state crossing, and the runs with 1.6's new checks
 on 1.5's RTL, which must fail (`make lp16-sim`). The grade's bench runs in
-`make signoff`. At 7c39cce, whose code is that of release 1.6, it passed in
-1,433 s with an empty HOME at 8 threads beside the release run, and at b4659fc
-in 1,271 s beside trial layouts, over the 20 minutes aimed at. `.ci/run` first checks that the tools of
+`make signoff`. At 7b0ff28, release 1.6, it passed in 1,166 s on landing,
+and at 7c39cce, with the same code, in 1,433 s with an empty HOME at 8
+threads beside a release run, over the 20 minutes aimed at. `.ci/run` first checks that the tools of
 [tools/README.rst](tools/README.rst), Verilator, `signoff`, `$PDK_ROOT` and
 `$FLOW_HOME` are there.
 
